@@ -51,7 +51,14 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set core_test [concat $core_scan_in [get_ports {scan_en test_mode}]]
-set_input_delay {*}$core -max [expr {0.5 * $clk_period}] $core_test
+# The flow's mode runs the core clock at its functional period with scan_en and test_mode free, which the tester
+# never does. There the test controls get no external budget, so repair does not rebuild their trees for it.
+set test_budget [expr {0.5 * $clk_period}]
+if {$hqs_mode eq "flow"} {
+    set test_budget 0.0
+}
+set_input_delay {*}$core -max $test_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max [expr {0.5 * $clk_period}] $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_test
 set_output_delay {*}$core -max [expr {0.5 * $clk_period}] $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out

@@ -135,6 +135,12 @@ no burden. Sign-off then holds each mode by its own case analysis. A free ``scan
 OpenSTA, which passes no clock through a clock gate whose test enable is held at 1 and so would leave the gated
 registers untimed in the flow.
 
+In the flow mode ``scan_en`` and ``test_mode`` have no external budget (a maximum input delay of 0). The tester
+changes them only at the 10 ns shift clock, where shift mode gives them half a period. At the core period
+their half-period budget, counted from the mean clock arrival, met the clock gates' test enables early in the
+tree and the ``pclk`` registers behind ``test_mode``, and repair would have rebuilt both fan-out trees for a
+timing that never occurs (run cts-2).
+
 Exceptions
 ----------
 

@@ -58,3 +58,13 @@ clock tree. No run has reached routing yet, so overflow, DRC and routed area are
      - not run
      - 20,642 um2, 43% of the core
      - :doc:`cts-1`
+   * - cts-2
+     - 72855b3, flow of this record
+     - clock tree and repair
+     - +0.55 (propagated clocks, placement parasitics)
+     - 0
+     - +19.03 ps with the 20 ps margin, 2,318 hold buffers
+     - not routed
+     - not run
+     - +3.1% over cts-1's tree
+     - :doc:`cts-2`
