@@ -8,9 +8,16 @@ all: finish
 include $(sort $(wildcard mk/*.mk))
 
 # CI
-# Function checks on the RTL, the flow through global placement, the constraints on the placed
-# database in every mode, and the floorplan and scan targets.
-ci: function-check place early-check flow-check xprop
+# Function checks on the RTL, beside the flow through global placement, the constraints on the placed database
+# in every mode, the floorplan and scan targets and the four-state check. CI places without timing and
+# routability modes in a folder of its own: these checks read the floorplan, the chains and the constraints,
+# and timing figures come from the release flow.
+.PHONY: ci-flow
+ci:
+	$(MAKE) -j2 function-check ci-flow
+
+ci-flow:
+	$(MAKE) -j1 FLOW_WORK=build/ci/flow FLOW_QUICK=1 place early-check flow-check xprop
 
 function-check:
 	signoff run signoff/hqs.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci/function
