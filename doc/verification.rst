@@ -101,7 +101,9 @@ Runs
    * - ``stalls``
      - six queues at three levels, two with tight quotas, random ``dsp_ready`` stalls of 1 to 60 cycles, random
        ``bready``, completions after up to 60 cycles in random order, mixed burst forms; every packet and tag
-       exactly once, credits back to quota at the end
+       exactly once, credits back to quota at the end; then completions held back until all 512 tags are in
+       flight, no grant without a free tag, and 34 single tags completed one at a time (at least one in each
+       group of 16), each letting exactly one packet out
    * - ``bist``
      - refused starts (tags in flight, a queue enabled, a valid slot), a full pass probed while it runs (SLVERR on
        the slave, PSLVERR on descriptor and queue registers and on a second start, ``cpl_ready`` low, STATUS busy),
@@ -112,7 +114,8 @@ Runs
      - counts 60 then 150 against a quota of 200 (pushed one by one and both before the grant), a zero count with a
        negative credit, pushes before enabling and before any descriptor write, a quota lowered while the queue is
        eligible, a quota raised under a waiting packet; a sweep that lands a header in an idle queue against the
-       refill of another queue; a disable landing while a queue is granted
+       refill of another queue; a disable landing while a queue is granted; quota writes of zero and of single
+       bits landing on the grants of a lone queue of zero-count packets, with the credit read after each
    * - ``errors``
      - every SLVERR case with the slot left unchanged, doorbell rules, a full ring, the stale-packet race slowly
        (model) and at full speed in a sweep of 24 timings, repeated and free-tag completions counted in CPL_ERR,
@@ -121,14 +124,16 @@ Runs
      - each reset alone in mid-traffic, an access on every port in the first cycle after each reset, both resets
        at 40 ns from a random state (alone and together, nine rounds), a reset in each core cycle of one crossing
        write (for ``rst_n``, ``presetn`` and both), ``rst_n`` with a packet waiting at the port, completions of old
-       tags after ``rst_n``, a repeated completion
+       tags after ``rst_n``, a repeated completion; ``test_mode`` raised inside a core reset, after which the
+       owner words read back unchanged
    * - ``latency``
      - idle latency from the last W beat to ``dsp_valid``, 24 packets in both burst forms; one queue alone granted
        every fourth cycle; two queues in one level and a high with a low level granted every second cycle
    * - ``apb``
      - ID, STATUS, every unmapped address and read-only register, descriptor readback, owner halves at the
        dispatch port, QSTATUS fields (doorbell, read index, valid bits, head loaded, eligible, overrun set, held
-       and cleared, modulo 256), QCREDIT sign extension, CPL_ERR, queues beyond ``NUM_QUEUES``
+       and cleared, modulo 256), QCREDIT sign extension, CPL_ERR, queues beyond ``NUM_QUEUES``; a two-beat and
+       a split packet through every queue, then its read index and valid bits
    * - ``arbiter``
      - strict priority and round robin from the last granted queue of each level, with wrap, two queues of one
        level, a high queue leaving every second slot to a lower level, a priority change, a disabled queue and a
@@ -140,10 +145,11 @@ Runs
        quiet points
 
 Every run has a watchdog (1 ms of simulated time, ``+watchdog_ns`` to change it), and every wait for a response,
-a dispatch or a drain has its own limit. The twelve runs take 24 to 33 s together in Verilator, depending on
-the build and the machine's load. About half of it is the BIST run (21 passes of 5,172 cycles), and most of the
-resets run is the sweep across a crossing write (56 core cycles for each of three resets). The bench judges no output before the first reset has acted, and
-``rst_n`` and ``presetn`` fall after time zero so that their asynchronous assertion sees an edge.
+a dispatch or a drain has its own limit. The twelve runs took 24.2 s together in Verilator in the last mutants
+run, and the time moves by up to a third with the build and the machine's load. About half of it is the BIST run
+(21 passes of 5,172 cycles), and most of the resets run is the sweep across a crossing write (56 core cycles for
+each of three resets). The bench judges no output before the first reset has acted, and ``rst_n`` and
+``presetn`` fall after time zero so that their asynchronous assertion sees an edge.
 
 Review findings
 ~~~~~~~~~~~~~~~
@@ -203,7 +209,7 @@ Not checked
 
 - Values left open by the interface specification: the overrun flag after the read index passes the doorbell index
   without a doorbell write, a read of BIST_CTRL, unaligned APB addresses, a BIST_CTRL write without bit 0, the
-  quota, priority and owner read back after ``rst_n`` (only the enable bit is specified), CPL_ERR across a BIST pass,
+  quota and priority read back after ``rst_n`` (only the enable bit is specified), CPL_ERR across a BIST pass,
   and the first round-robin position after a reset or BIST (the cases grant one queue of each level first).
 - An APB access to a core register in the first cycle after ``rst_n`` ends may answer either way; the bench checks
   only that it completes and that a write answered OKAY took effect.
@@ -212,20 +218,66 @@ Not checked
   are allowed either way.
 - CPL_ERR saturation: reaching 65535 takes 65,536 dropped completions, a fifth of the bench's time budget, so
   only the count and its clear are checked.
-- Four-state behaviour: Verilator has two states, so unknown outputs are caught only by the separate Icarus run.
-  The bench itself elaborates in Icarus 13.
-- Scan, test mode and the exact grant cycles inside the block.
+- Four-state behaviour: Verilator has two states, so unknown outputs are caught only by the separate Icarus run
+  on the synthesized netlist. The RTL itself does not elaborate in Icarus (casts in the descriptor unit).
+- Scan and the exact grant cycles inside the block. ``test_mode`` is raised only inside a core reset, where the
+  outcome is fixed: the macros' enables are held low (Design plan, Scan) and the owner word keeps its value
+  through ``rst_n`` (Interface specification, APB registers).
 
 Surviving mutants
 -----------------
 
-The last mutants run (commit 6055ca7) caught 26 of 30 over all modules and 16 of 20 in control logic, which
-passes the bars. These survived and still need a better test:
+Mutants are drawn and run with the sign-off command alone:
 
-- a tracker tag-release decode bit stuck (``head_tag`` compare of group 14) and a free-tag search bit stuck
-  (``group_low``): both show only with more than about 220 tags in flight, which no run reaches;
-- the descriptor owner macro's write gate enable stuck at 1: the write port then rewrites the word last written,
-  which no run observes;
-- a carry term of the credit adder on the quota path, which the random quota values have not hit;
-- in control logic: a tracker group clock-gate enable, the APB reset synchronizer's input inverted, the front end's
-  W beat counter at 2, and a queue's slot-flag clock-gate enable.
+``signoff run signoff/hqs.toml --only design,bench,coverage,mutants -j 4 --out build/mutants/run3``
+
+Before the tests below were added, the same draw left seven survivors, and 26 of 30 were caught over all
+modules and 17 of 20 in control logic, which passed the bars. A survivor gets a better test, never a change to the
+RTL. Each test was run against its mutant, and the clean design passes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - mutant
+     - what it changes
+     - caught by
+   * - ``hqs_tracker``: ``head_tag[3]`` stuck at 0 in the release decode of tag 225 (group 14)
+     - completing tag 233 also frees tag 225 while it is in flight
+     - ``stalls``: tag 233 completed alone with all others in flight, so tag 225 is issued twice
+   * - ``hqs_tracker``: bit 0 of the free-bit index of group 30 stuck at 0
+     - with tags 481, 483 or 485 the lowest free one, the search returns a busy tag
+     - ``stalls``: tags 481 and 485 completed alone
+   * - ``hqs_tracker``: the allocation term of group 17's clock-gate enable stuck at 0
+     - tags 272 to 287 are not marked busy when issued
+     - ``stalls``: the fill to 512 tags issues tag 272 twice
+   * - ``hqs_rf_64x64``: ``wen_in`` of the owner macro stuck at 1 behind its gated clock
+     - in ``test_mode`` the free-running write clock writes the crossing's held address and data (queue 0, low
+       half, zero during a reset)
+     - ``resets``: ``test_mode`` inside a core reset, owner words of queues 0 and 5 read back
+   * - ``hqs_pkg``: the propagate term of bits 6 to 9 stuck at 0 in the prefix tree of the adder that forwards
+       a quota result to a debit
+     - a debit in the cycle after a quota write loses a carry that starts in bits 2 to 5 and runs through bits
+       6 to 9
+     - ``credits``: single-bit quotas written while a lone queue of zero-count packets is granted
+   * - ``hqs_queue_state``: queue 13's slot-flag clock-gate enable with its pop and lane-0 terms inverted
+     - a pop of queue 13 leaves the valid bit of the popped slot set
+     - ``apb``: a packet of each form through every queue, then its valid bits
+   * - ``hqs_reset_sync`` of the core: the pin inverted in the ``test_mode`` bypass (set aside before, as it
+       shows only when ``test_mode`` rises)
+     - the core leaves reset while ``rst_n`` is low and ``test_mode`` is high
+     - ``resets``: the same ``test_mode`` case, whose ports must stay idle inside the reset
+
+After the tests, the run caught 30 of 30 over all modules and 19 of 20 in control logic. The twelve runs took
+24.2 s together (23.0 s before), line coverage was 99.2% and branch coverage 99.1%, since the ``test_mode`` arm of
+the reset synchronizer is now reached.
+
+One mutant survives, in ``hqs_axi_front``: ``w_pos == 2'd2`` stuck at 0, so the W beat position counter no longer
+stops at 2 and wraps to 0 at the fifth beat of a burst. Only bursts of five or more beats reach it, and the address
+check refuses all of them (``awlen`` above 1), so the response, the store and the doorbells are unchanged. The
+fifth beat is then held as the first beat of a pair until the sixth arrives, and when the sixth comes after a gap,
+``axi_wready`` is low for one cycle in which the clean design keeps it high. In a simulation of such bursts
+against the mutant, this was the only difference at the ports. The interface specification leaves that cycle open, because the
+holding registers are full at that moment in the mutant, and the clean design drops ``axi_wready`` in the same
+way for a two-beat burst with a gap between its beats. A check would therefore have to copy the front end's
+decision schedule instead of the specification, so we keep no test for it.

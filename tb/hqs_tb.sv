@@ -38,6 +38,7 @@ module hqs_tb;
   logic  pclk;
   logic  rst_n;
   logic  presetn;
+  logic  test_mode;
   string test;
   int    seed;
   bit    verbose;
@@ -142,7 +143,7 @@ module hqs_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (16'h0000),
     .scan_out    (scan_out)
   );
@@ -1088,6 +1089,65 @@ module hqs_tb;
     u_axi.bready_percent = 100;
     check_traffic_queues();
     check_cpl_err();
+    all_tags();
+  endtask
+
+  // Completions are held back until all 512 tags are out, and the block must then stop granting. Single
+  // tags are then completed one at a time, each letting exactly one packet out on the only free tag. The
+  // list gives every group of 16 tags one release with a different index inside the group, and starts
+  // with a tag whose group holds busy tags below it.
+  task automatic all_tags();
+    int base;
+    int waited = 0;
+    int release_tags [34];
+    release_tags[0] = 233;
+    release_tags[1] = 481;
+    for (int g = 0; g < 32; g++)
+      release_tags[2 + g] = 16 * g + (7 * g + 3) % 16;
+    traffic_queues = 4;
+    traffic_queue[0] = 2;
+    traffic_queue[1] = 19;
+    traffic_queue[2] = 30;
+    traffic_queue[3] = 45;
+    traffic_count_max = 255;
+    traffic_gap_percent = 0;
+    traffic_wfirst_percent = 0;
+    traffic_limit = SLOTS;
+    u_dsp.auto_complete = 0;
+    base = dispatched_total;
+    start_traffic(PAIR);
+    while (dispatched_total - base < TAGS) begin
+      @(posedge clk);
+      if (++waited > 8000) begin
+        fail($sformatf("stalls: only %0d packets left with completions held back", dispatched_total - base));
+        break;
+      end
+    end
+    clocks(60);
+    if (dispatched_total - base != TAGS)
+      fail($sformatf("stalls: %0d packets left with %0d tags", dispatched_total - base, TAGS));
+    if (in_view() == 0)
+      fail("stalls: no packet waits for a tag");
+
+    for (int i = 0; i < 34; i++) begin
+      base = dispatched_total;
+      u_dsp.complete(release_tags[i]);
+      u_dsp.wait_manual();
+      wait_dispatches(base + 1, 200);
+      clocks(24);
+      if (dispatched_total != base + 1)
+        fail($sformatf("stalls: %0d packets left after tag %0d was completed alone", dispatched_total - base,
+                       release_tags[i]));
+    end
+
+    traffic_on = 0;
+    while (traffic_busy)
+      @(posedge clk);
+    u_dsp.auto_complete = 1;
+    complete_in_flight();
+    drain();
+    check_traffic_queues();
+    check_cpl_err();
   endtask
 
   // LATENCY
@@ -1258,6 +1318,29 @@ module hqs_tb;
       if (cut < 3)
         fail("the disable landed mid-ring in fewer than 3 rounds, so the check says little");
     end
+
+    // Quota writes land among the grants of a lone queue of zero-count packets. A grant in the cycle after a
+    // quota write debits the credit that the write has just formed, which adds all ones to a credit of one
+    // set bit and carries from that bit to the top. Zero and one bit in every second place start the carry
+    // in every window of the prefix adder. About every second write meets a grant, and the credit is read
+    // after each one, because a later debit can carry a wrong sum back to the right value.
+    traffic_queues = 0;
+    add_traffic_queue(25, 0, 6);
+    traffic_count_max = 0;
+    traffic_limit = SLOTS;
+    u_dsp.delay_min = 1;
+    u_dsp.delay_max = 16;
+    start_traffic(PAIR);
+    clocks(40);
+    for (int round = 0; round < 4; round++)
+      for (int place = -1; place <= 21; place += 2) begin
+        int quota = place < 0 ? 0 : 1 << place;
+        shift_pclk();
+        apb_write(a_desc_ctrl(25), ctrl_word(quota, 6, 1));
+        apb_check(a_qcredit(25), quota);
+      end
+    drain();
+    check_queue(25);
   endtask
 
   // ERRORS
@@ -1354,6 +1437,22 @@ module hqs_tb;
       apb_write(a_desc_ctrl(num_queues - 2), ctrl_word(quota, 0, 0));
       apb_check(a_qcredit(num_queues - 2), 32'(quota));
     end
+
+    // slot decode: every queue carries a two-beat packet and a split one, so each queue's slot flags see
+    // a header in either holding register and a pop, and then reads with its ring empty
+    u_dsp.set_ready(100, 0);
+    for (int q = 0; q < num_queues; q++)
+      apb_write(a_desc_ctrl(q), ctrl_word(24'h1000, q % 4, 1));
+    for (int q = 0; q < num_queues; q++)
+      for (int mode = PAIR; mode <= SPLIT; mode++) begin
+        int ticket;
+        push(q, next_slot[q] % SLOTS, make_packet(random_range(0, 255)), mode, OKAY, 0, 0, ticket);
+        next_slot[q]++;
+        pushed[q]++;
+      end
+    drain();
+    for (int q = 0; q < num_queues; q++)
+      apb_check(a_qstatus(q), {8'h00, 8'h00, 8'(next_slot[q]), 8'h00}, 32'h00FF_FF00);
   endtask
 
   // ARBITER
@@ -1739,6 +1838,42 @@ module hqs_tb;
     check_cpl_err();
     apb_check(a_qcredit(12), 24'h1000);
     u_dsp.auto_complete = 1;
+
+    // test_mode inside a core reset: the macros stay disabled, so the owner words keep their values
+    $display("resets: test_mode inside a core reset from cycle %0d", cycle);
+    test_mode_reset();
+  endtask
+
+  // The owner words of two queues are written, and a descriptor write to one of them is the last core
+  // access, so the crossing's write port holds an address and data that must not reach a macro.
+  task automatic test_mode_reset();
+    logic [63:0] owner [2];
+    int          queue [2];
+    queue[0] = 0;
+    queue[1] = 5;
+    for (int i = 0; i < 2; i++) begin
+      owner[i] = {$urandom(), $urandom()} | 64'h1_0000_0001;
+      configure(queue[i], 24'h100, 2, 0, owner[i]);
+    end
+    apb_write(a_desc_ctrl(queue[1]), ctrl_word(24'h200, 3, 0));
+    clocks(8);
+    sub_cycle_delay();
+    traffic_on = 0;
+    rst_n = 0;
+    reset_core();
+    clear_rings();
+    forget_owners();
+    clocks(8);
+    test_mode = 1;
+    clocks(40);
+    test_mode = 0;
+    clocks(8);
+    rst_n = 1;
+    wait_core_ready();
+    for (int i = 0; i < 2; i++) begin
+      apb_check(a_owner_lo(queue[i]), owner[i][31:0]);
+      apb_check(a_owner_hi(queue[i]), owner[i][63:32]);
+    end
   endtask
 
   // Sweeps the assertion of each reset over every core cycle of one crossing write to DESC_CTRL.
@@ -1890,6 +2025,7 @@ module hqs_tb;
   initial begin
     rst_n = 1;
     presetn = 1;
+    test_mode = 0;
     run_number = 0;
     run_finished = 0;
     cycle = 0;
