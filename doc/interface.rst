@@ -127,8 +127,8 @@ Bursts
 A burst is one beat (``awlen`` 0) or two beats (``awlen`` 1) of 32 bytes (``awsize`` 5). A two-beat burst must be
 INCR and start at the header half of a slot, so it carries the header half first and the body half second. Its two
 beats are written in the same store write cycle. A single beat may address either half, with any burst type.
-Write data may arrive before, with or after its address. The slave counts beats from ``awlen`` and does not check
-``wlast``.
+Write data may arrive before, with or after its address. The write data of a burst ends at ``wlast``, and the
+next beat belongs to the next address.
 
 A slot beat must strobe all 32 bytes, because the store macros have no write mask. A doorbell is one beat whose
 ``wdata[7:0]`` is the producer's write index (packets pushed, modulo 256). Its ``wstrb[7:0]`` must be all ones, and
@@ -143,6 +143,7 @@ A burst is refused with ``bresp`` SLVERR (2) and writes nothing when any of thes
   addresses the doorbell space.
 - An address bit that must be 0 is not, or the queue is ``NQ`` or higher.
 - A slot beat has a strobe low, or a doorbell beat has ``wstrb[7:0]`` not all ones.
+- ``wlast`` does not come with beat ``awlen`` of the burst, early or late.
 - The slot's valid bit is set during the store write cycle in which the beat would be written. A push that races
   the pop of the same slot is therefore refused even when the pop happens at that edge.
 - A header half is written alone while the slot's body flag is clear. The body flag is set when the slot's body
