@@ -1,4 +1,4 @@
-include = "signoff/hqs.limits.toml"
+include = ["signoff/hqs.limits.toml", "signoff/hqs.power.toml"]
 design = "design.json"
 
 [files]
@@ -85,3 +85,56 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+to = ["u_core_reset.release_n", "u_apb_reset.release_n"]
+modes = ["func", "bist"]
+reason = "each reset pin clears only the two asynchronous stages of its own reset synchronizer, which two plain flops on that domain's clock follow"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers so that the tester drives every synchronous reset and clock-gate enable in capture. In shift scan_en selects the scan input of every flop and opens every clock gate, so the reset pins change no state"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.waiting"]
+reason = "the APB request of the four-phase handshake enters the core through a two-flop synchronizer. Synthesis merges the request flop req_q into the waiting flag, which loads the same values"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ack_q", "u_apb_regs.core_up_q", "u_mbist.done"]
+reason = "the acknowledge, the core's out-of-reset flag and the BIST done flag reach pclk through a two-flop synchronizer. The busy flag beside them is the BIST select, which the case analysis of func and bist holds constant"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.req_addr", "u_apb_regs.req_write", "u_apb_regs.req_wdata"]
+reason = "address, write flag and write data are loaded before the request rises and held until the acknowledge is seen, and the core captures them through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.core_rdata", "u_apb_regs.core_err"]
+reason = "read data and error flag are loaded when the core ends an access and held until the next one, and the APB side takes them only when the synchronized acknowledge ends the transfer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_mbist.pass", "u_mbist.fail", "u_mbist.cycles"]
+reason = "BIST results are loaded at the edge that ends a run, while busy is still set, and held until the next run ends. The APB copy is clocked only while the synchronized done flag is set and busy is clear. signoff cannot see that qualifier, because the case analysis on the BIST select holds busy constant in func and bist, and it takes done, which loads a constant 1, for a reset"
+
+# NETLIST STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cpl_data[9]", "cpl_data[10]", "cpl_data[11]", "cpl_data[12]", "cpl_data[13]", "cpl_data[14]", "cpl_data[15]",
+         "cpl_data[16]", "cpl_data[17]", "cpl_data[18]", "cpl_data[19]", "cpl_data[20]", "cpl_data[21]", "cpl_data[22]",
+         "cpl_data[23]", "cpl_data[24]", "cpl_data[25]", "cpl_data[26]", "cpl_data[27]", "cpl_data[28]", "cpl_data[29]",
+         "cpl_data[30]", "cpl_data[31]"]
+reason = "bits 31 to 9 of the completion word are reserved and ignored, only the tag in bits 8 to 0 is read"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, so the low bit of the write response is always 0"
