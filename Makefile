@@ -35,5 +35,11 @@ xprop-selftest: synth
 	! tests/xprop/run.sh $(FLOW_RESULTS)/1_2_yosys.v build/xprop/selftest +no_reset
 
 # SIGN-OFF
-signoff: finish xprop
-	signoff run signoff/hqs.toml -j $(THREADS)
+# The whole sign-off run, then the project's own netlist and layout checks, which read its extracted parasitics.
+# Every check runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_ARGS ?=
+signoff: finish
+	status=0; \
+	signoff run signoff/hqs.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k xprop scan-sim gates-sim layout-report || status=1; \
+	exit $$status

@@ -642,10 +642,11 @@ Each macro's clock is gated to its access cycles inside its wrapper. Sign-off ad
 energy (2.7 pJ a cycle, 2.3 mW at 850 MHz if clocked every cycle) to the 1.8 mW per store macro and 1.0 mW per
 other macro, so the analysis is conservative by that much.
 
-The ``clk`` tree is built from the pin on the west edge. The macro clock pins are taken off the tree builder's
-macro tree and joined to the register tree after it is built, so that the macros and their registers see one
-latency. Every register group of eight or more bits has a clock gate (the kit's ICG). The ``pclk`` tree serves
-only the APB slave and its side of the crossing.
+The ``clk`` tree is built from the pin on the west edge. Each macro's clock pin is the only load of the clock gate
+in its wrapper, so the tree builder balances the macros through those gates together with every other gated
+register group, and the macros and their registers see one latency. The 22 macro clock gates are ICGx4, because
+an ICGx1 gives the 25 fF clock pin 400 ps of slew. Every register group of eight or more bits has a clock gate
+(the kit's ICG). The ``pclk`` tree serves only the APB slave and its side of the crossing.
 
 Sizes and margins
 -----------------

@@ -13,7 +13,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile \
 	HQS_FLOORPLAN=$(ROOT)/$(FLOW_FLOORPLAN) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(if $(FLOW_QUICK),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
-.PHONY: synth floorplan place cts route finish flow-check ir-estimate bumps flow-image
+.PHONY: synth floorplan place cts route finish eco flow-check ir-estimate bumps flow-image
 
 # MACRO VIEWS FOR THE FAST CORNER
 FLOW_MACROS = fakeram_256x64 fakeram7_256x34 fakeregfile_64x64
@@ -48,6 +48,18 @@ route: floorplan
 
 finish: floorplan
 	$(FLOW_MAKE) finish
+
+# ECO ROUND
+# Repairs the routed database against the sign-off run's parasitics (ECO_SPEF holds SS.spef and FF.spef), routes
+# the changed nets, and finishes again from the result. It always starts from the routed, filled database.
+ECO_SPEF ?= build/signoff/hqs/parasitics
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 10
+eco:
+	$(FLOW_MAKE) HQS_ECO_SPEF=$(ROOT)/$(ECO_SPEF) HQS_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		HQS_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) do-finish do-gds
 
 # CHECKS AND ESTIMATES
 flow-check:
