@@ -119,7 +119,7 @@ Runs
    * - ``errors``
      - every SLVERR case with the slot left unchanged, doorbell rules, a full ring, the stale-packet race slowly
        (model) and at full speed in a sweep of 24 timings, repeated and free-tag completions counted in CPL_ERR,
-       and its clear by any write
+       its clear by any write, and ``wlast`` one beat early or one to five beats late between correct bursts
    * - ``resets``
      - each reset alone in mid-traffic, an access on every port in the first cycle after each reset, both resets
        at 40 ns from a random state (alone and together, nine rounds), a reset in each core cycle of one crossing

@@ -67,6 +67,8 @@ module hqs_axi_master
   logic [255:0] stage_data [8];
   logic [31:0]  stage_strb [8];
   bit           stage_end [8];
+  bit           stage_last [8];
+  bit           stage_own_last;               // wlast from stage_last, not from the final beat
   int           stage_count;
 
   int bready_percent;
@@ -84,6 +86,7 @@ module hqs_axi_master
     b_read = 0;
     b_write = 0;
     stage_count = 0;
+    stage_own_last = 0;
     bready_percent = 100;
     hold_in_reset = 0;
     log_pushes = 1;
@@ -106,7 +109,15 @@ module hqs_axi_master
     stage_data[stage_count] = data;
     stage_strb[stage_count] = strobe;
     stage_end[stage_count] = packet_end;
+    stage_last[stage_count] = 0;
     stage_count++;
+  endtask
+
+  // a beat whose wlast is given, for bursts that end early or late
+  task automatic beat_last(input logic [255:0] data, input logic [31:0] strobe, input bit last);
+    beat(data, strobe, 0);
+    stage_last[stage_count - 1] = last;
+    stage_own_last = 1;
   endtask
 
   // Queues one burst made of the staged beats. expect_resp is OKAY, SLVERR or RESP_ANY.
@@ -124,7 +135,7 @@ module hqs_axi_master
       index = (w_write + i) % W_DEPTH;
       w_data[index] = stage_data[i];
       w_strb[index] = stage_strb[i];
-      w_last[index] = (i == stage_count - 1);
+      w_last[index] = stage_own_last ? stage_last[i] : (i == stage_count - 1);
       w_end[index] = stage_end[i];
       w_gap[index] = (i == 0) ? data_gap : 0;
       w_ticket[index] = ticket;
@@ -145,6 +156,7 @@ module hqs_axi_master
     aw_write++;
     b_write++;
     stage_count = 0;
+    stage_own_last = 0;
   endtask
 
   task automatic wait_response(input int ticket, output int resp);

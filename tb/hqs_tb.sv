@@ -1343,6 +1343,85 @@ module hqs_tb;
     check_queue(25);
   endtask
 
+  // WLAST PLACEMENT
+  // Each burst with wlast off beat awlen is queued directly between correct bursts, so the slave can find
+  // the next burst's first beat by wlast alone. The queue stays disabled while they are written, so that
+  // QSTATUS shows every slot that was written.
+  task automatic wlast_send(input logic [15:0] addr, input int length, input int expect_resp, input int address_gap,
+                            input int data_gap, output int ticket);
+    next_id = next_id + 8'd29;
+    u_axi.burst(next_id, addr, length, 5, 1, expect_resp, 0, address_gap, data_gap, ticket);
+  endtask
+
+  task automatic wlast_bursts();
+    int q = 36;
+    configure(q, 24'h10_0000, 3, 0, 64'hE000_0000_0000_0036);
+    for (int timing = 0; timing < 8; timing++) begin
+      int slot = next_slot[q] % SLOTS;
+      int address_gap = timing % 4;
+      int data_gap = (timing / 4) * 2;
+      int late = 1 + timing % 3;              // beats after the one that should carry wlast
+      int late_pair = 1 + timing % 5;
+      int ticket;
+      logic [511:0] first = make_packet(random_range(0, 15));
+      logic [511:0] second = make_packet(random_range(0, 15));
+      logic [511:0] third = make_packet(random_range(0, 15));
+      logic [7:0] read_index = 8'(next_slot[q]);
+      logic [7:0] valid_bits;
+      u_axi.bready_percent = (timing % 2 == 1) ? 40 : 100;
+
+      // header half: early wlast of a two-beat burst, late wlast of a single beat
+      u_axi.beat(first[511:256], '1, 0);
+      wlast_send(slot_address(q, slot, 1), 0, OKAY, 0, 0, ticket);
+      u_axi.beat_last({8{$urandom()}}, '1, 1);
+      wlast_send(slot_address(q, slot, 0), 1, SLVERR, address_gap, data_gap, ticket);
+      for (int i = 0; i <= late; i++)
+        u_axi.beat_last({8{$urandom()}}, '1, i == late);
+      wlast_send(slot_address(q, slot, 0), 0, SLVERR, address_gap, data_gap, ticket);
+      u_axi.beat(first[255:0], '1, 0);
+      wlast_send(slot_address(q, slot, 0), 0, OKAY, 0, 0, ticket);
+      expect_packet(q, first, ticket, 0);
+
+      // body half already written: a late wlast must leave the first body in place
+      u_axi.beat(second[511:256], '1, 0);
+      wlast_send(slot_address(q, (slot + 1) % SLOTS, 1), 0, OKAY, 0, 0, ticket);
+      for (int i = 0; i <= late; i++)
+        u_axi.beat_last({8{$urandom()}}, '1, i == late);
+      wlast_send(slot_address(q, (slot + 1) % SLOTS, 1), 0, SLVERR, address_gap, data_gap, ticket);
+      u_axi.beat(second[255:0], '1, 0);
+      wlast_send(slot_address(q, (slot + 1) % SLOTS, 0), 0, OKAY, 0, 0, ticket);
+      expect_packet(q, second, ticket, 0);
+
+      // two-beat burst with wlast up to five beats late; the lone header after it finds no body flag
+      for (int i = 0; i <= 1 + late_pair; i++)
+        u_axi.beat_last({8{$urandom()}}, '1, i == 1 + late_pair);
+      wlast_send(slot_address(q, (slot + 2) % SLOTS, 0), 1, SLVERR, address_gap, data_gap, ticket);
+      u_axi.beat(third[255:0], '1, 0);
+      wlast_send(slot_address(q, (slot + 2) % SLOTS, 0), 0, SLVERR, 0, 0, ticket);
+      u_axi.beat(third[255:0], '1, 0);
+      u_axi.beat(third[511:256], '1, 0);
+      wlast_send(slot_address(q, (slot + 2) % SLOTS, 0), 1, OKAY, 0, 0, ticket);
+      expect_packet(q, third, ticket, 0);
+
+      // doorbell with its data running on, then a correct one; the refused index would set overrun
+      u_axi.beat_last(256'(read_index + 8'd9 + 8'(timing)), 32'h0000_00FF, 0);
+      u_axi.beat_last(256'(read_index + 8'd5), 32'h0000_00FF, 1);
+      wlast_send(doorbell_address(q), 0, SLVERR, address_gap, data_gap, ticket);
+      doorbell(q, int'(read_index) + 3, 0);
+
+      u_axi.wait_idle();
+      valid_bits = 8'b0000_0111 << slot | 8'b0000_0111 >> (SLOTS - slot);
+      apb_check(a_qstatus(q), {8'h00, valid_bits, read_index, 8'(last_doorbell[q])}, 32'h06FF_FFFF);
+      set_enable(q, 1);
+      next_slot[q] += 3;
+      pushed[q] += 3;
+      drain();
+      set_enable(q, 0);
+    end
+    u_axi.bready_percent = 100;
+    check_queue(q);
+  endtask
+
   // ERRORS
   task automatic run_errors();
     logic [63:0] owner = 64'hE000_0000_0000_0000;
@@ -1394,6 +1473,8 @@ module hqs_tb;
         drain();
       end
     check_queue(30);
+
+    wlast_bursts();
 
     // any write clears CPL_ERR
     apb_write(A_CPL_ERR, 32'hFFFF_FFFF);
