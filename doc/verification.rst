@@ -272,12 +272,8 @@ After the tests, the run caught 30 of 30 over all modules and 19 of 20 in contro
 24.2 s together (23.0 s before), line coverage was 99.2% and branch coverage 99.1%, since the ``test_mode`` arm of
 the reset synchronizer is now reached.
 
-One mutant survives, in ``hqs_axi_front``: ``w_pos == 2'd2`` stuck at 0, so the W beat position counter no longer
-stops at 2 and wraps to 0 at the fifth beat of a burst. Only bursts of five or more beats reach it, and the address
-check refuses all of them (``awlen`` above 1), so the response, the store and the doorbells are unchanged. The
-fifth beat is then held as the first beat of a pair until the sixth arrives, and when the sixth comes after a gap,
-``axi_wready`` is low for one cycle in which the clean design keeps it high. In a simulation of such bursts
-against the mutant, this was the only difference at the ports. The interface specification leaves that cycle open, because the
-holding registers are full at that moment in the mutant, and the clean design drops ``axi_wready`` in the same
-way for a two-beat burst with a gap between its beats. A check would therefore have to copy the front end's
-decision schedule instead of the specification, so we keep no test for it.
+That run left one survivor in ``hqs_axi_front``: ``w_pos == 2'd2`` stuck at 0, so the W beat counter wraps at
+the fifth beat of a burst instead of holding at 2. The ``errors`` run now sends bursts whose ``wlast`` comes up to
+five beats late, which the slave must refuse, and the mutant answers one of them OKAY and writes it. The function
+run on commit dc4a3a4 (``--out build/signoff-parts/function``) caught 30 of 30 over all modules and 20 of 20 in
+control logic, with coverage and the bench passing.
