@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run that decided something, newest last. Slack is setup at the SS corner in ``func`` mode with 5% OCV,
-10% on the typical-only macro views and ideal clocks, read after global placement. Hold is not judged before the
-clock tree. No run has reached routing yet, so overflow, DRC and routed area are not measured.
+Every run that decided something, newest last. Slack is setup at the SS corner with 5% OCV and 10% on the
+typical-only macro views, in ``func`` mode with ideal clocks up to placement and in the flow's mode with
+propagated clocks from the tree on. Hold is read at the FF corner from the tree on. Overflow is the global
+router's, and DRC is not run until a GDS exists.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +69,13 @@ clock tree. No run has reached routing yet, so overflow, DRC and routed area are
      - not run
      - +3.1% over cts-1's tree
      - :doc:`cts-2`
+   * - grt-1
+     - 72855b3 placement with the flow of c46d7c4; and a rebuild of c8360fd
+     - global route (the rebuild stopped there)
+     - +0.30 / +0.11 after repair
+     - 0
+     - +20.0 ps with the 20 ps margin
+     - 0 / 0
+     - not run
+     - 2,367 / 1,136 hold buffers in all
+     - :doc:`grt-1`
