@@ -13,7 +13,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile \
 	HQS_FLOORPLAN=$(ROOT)/$(FLOW_FLOORPLAN) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(if $(FLOW_QUICK),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
-.PHONY: synth floorplan place cts route finish eco flow-check ir-estimate bumps flow-image
+.PHONY: synth floorplan place cts route finish eco flow-check ir-estimate bumps flow-image flow-image-final
 
 # MACRO VIEWS FOR THE FAST CORNER
 FLOW_MACROS = fakeram_256x64 fakeram7_256x34 fakeregfile_64x64
@@ -76,6 +76,11 @@ ir-estimate: bumps
 flow-image:
 	QT_QPA_PLATFORM=offscreen HQS_IMAGE_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb HQS_IMAGE=$(ROOT)/$(FLOW_WORK)/hqs_placed.png \
 		openroad -no_init -exit flow/image.tcl
+
+# The routed block, and the store with its channels
+flow-image-final:
+	QT_QPA_PLATFORM=offscreen HQS_IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb HQS_IMAGE=$(ROOT)/$(FLOW_WORK)/hqs_routed.png \
+		HQS_IMAGE_STORE=$(ROOT)/$(FLOW_WORK)/hqs_store.png openroad -no_init -exit flow/image.tcl
 
 # Any other target of the flow, such as flow-gui_3_3_place_gp
 flow-%:

@@ -8,28 +8,28 @@ macros are reached over APB. The block is one flat ASAP7 level at 850 MHz with `
 
 ![placed layout](runs/hqs_placed.png)
 
-**Status: not signed off.** The design is placed (run place-2). The first clock tree (run cts-1) left setup and
-hold misses that repair did not close; routing, GDS and the whole sign-off run have not been made yet.
+**Status: not signed off.** The clock tree and global route meet setup and hold at the flow's estimates with no
+overflow (runs cts-2 and grt-1). Detailed routing, the GDS and the whole sign-off run have not been completed.
 
 ## Targets
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at SS, setup | 1.176 ns, 35 ps uncertainty, 5% OCV | -0.06 ps after global placement (ideal clocks) | place-2, 72855b3 | open: not routed |
-| hold | 8 ps uncertainty, FF | -484 ps at the store macro inputs after the first tree, repair stopped | cts-1, 72855b3 | open |
-| dispatch throughput | 425 M packets/s | 425.17 | bench `workload`, 72855b3 | met |
-| push throughput | 425 M packets/s | 425.17 | bench `workload` and `split`, 72855b3 | met |
-| BIST pass | under 50,000 cycles | 5,172 | bench `bist`, 72855b3 | met |
-| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL | bench `bist`, 72855b3 | met in RTL; routed netlist open |
-| grant to `dsp_valid` | at most 5 cycles | 3 by design; idle push to `dsp_valid` 8 or 9 asserted | bench `latency`, 72855b3 | routed netlist open |
-| cells | plan 50,000, ceiling 100,000 | 56,836 after synthesis | place-2, 72855b3 | met |
-| scan chains | 16, at most 700 flops | 16 chains of 128 to 541 | place-2, 72855b3 | met |
+| core clock at SS, setup | 1.176 ns, 35 ps uncertainty, 5% OCV | +0.30 ps at global route, propagated clocks | grt-1, flow c46d7c4 | open: not routed |
+| hold | 8 ps uncertainty, FF | +20.0 ps with the flow's 20 ps margin at global route | grt-1, flow c46d7c4 | open: not routed |
+| dispatch throughput | 425 M packets/s | 425.17 | bench `workload`, dc4a3a4 | met |
+| push throughput | 425 M packets/s | 425.17 | bench `workload` and `split`, dc4a3a4 | met |
+| BIST pass | under 50,000 cycles | 5,172 (RTL), 5,179 (placed netlist) | bench `bist`, dc4a3a4; `make gates-sim`, cbeb520 | met; routed netlist open |
+| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the placed netlist | bench `bist`; `make gates-sim`, cbeb520 | met; routed netlist open |
+| grant to `dsp_valid` | at most 5 cycles | 3 on the placed netlist | `make gates-sim`, cbeb520 | met; routed netlist open |
+| cells | plan 50,000, ceiling 100,000 | 56,836 after synthesis, 68,530 after global route | place-2, grt-1 | met |
+| scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the placed netlist | place-2; `make scan-sim`, cbeb520 | met; routed netlist open |
 | utilization counting halos | 56% | 51.6% placed, 54.8% with repair allowance | place-2, 72855b3 | open: final layout |
 | outline | 2:1 | 315.36 x 157.68 um die | place-2, 72855b3 | not frozen |
-| SLVT share | at most 35% of cells | 11.7% after placement | place-1, store path of 49b2830 at 64 queues | open: final layout |
+| SLVT share | at most 35% of cells | 8.1% after the tree | `make layout-report` on cts-2's tree, cbeb520 | open: final layout |
 | static IR drop | 2% per rail | 1.33% (VSS) estimated on the floorplan | place-1, store path of 49b2830 at 64 queues | open: final layout |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | signoff mutants, 6055ca7 | met |
-| coverage | 90% lines and branches | passed | signoff coverage, 72855b3 | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff function checks, dc4a3a4 | met |
+| coverage | 90% lines and branches | 99.24% lines, 99.05% branches | signoff function checks, dc4a3a4 | met |
 | DRC, LVS, antennas, routing | clean | not run | | open |
 
 Runs and their records are in `runs/`.
@@ -41,12 +41,15 @@ Tools needed: the `signoff` command, OpenROAD-flow-scripts (`FLOW_HOME`) with th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check; the four-state check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants, beside the flow through a quick global placement (no timing or routability modes, in `build/ci`), `signoff run --early` on it, the floorplan and scan check and the four-state check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, each restarting from the stage that changed (`THREADS`, default 8) |
 | `make model`, `make model-selftest` | the Murphi models of the ring protocol and of the pipeline |
 | `make sim` | the testbench runs outside sign-off |
 | `make xprop`, `make xprop-selftest` | Icarus four-state check of the synthesized netlist |
-| `make signoff` | the whole flow and `signoff run signoff/hqs.toml` |
+| `make eco` | a repair round on the routed database against the sign-off run's parasitics, then the finish stages again |
+| `make scan-sim`, `gates-sim`, `layout-report` | the own checks on the final netlist and layout: every chain flushed, BIST with a stuck bit in each macro and the grant to `dsp_valid` latency, utilization, SLVT share, port-register arrivals and clock slew; each has a `-selftest` |
+| `make power-sources` | rewrites `signoff/hqs.power.toml`, the bump points, from the floorplan |
+| `make signoff` | the whole flow, `signoff run signoff/hqs.toml`, then the own checks; `SIGNOFF_ARGS=--record` records the figures |
 
 ## Documents
 
