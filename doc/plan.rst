@@ -929,5 +929,13 @@ The testbench is written from the specification, independently of the RTL. Its r
 Status
 ------
 
-RTL freeze is not yet declared, and the outline is not yet fixed. No synthesis, layout or model-check run has been
-made for this plan, so every figure above is an estimate.
+The RTL is frozen at commit 72855b3. The clock tree and global route met setup and hold on it at the flow's
+estimates (runs cts-2 and grt-1), the bench and its mutants pass, and no report has called for an RTL change
+since. A later RTL change needs a reason from a report, a review or a failing test.
+
+The outline follows from the cell area after the tree, repair and global route of grt-1: 8,882 um2 of cells,
+183 um2 of taps and 17,231 um2 of macros with their halos. A 2:1 core on the 2.16 um grid at 56% utilization
+counting halos is 306.72 x 153.36 um, which the store's width also needs, and the die is 311.04 x 155.52 um
+(48,373 um2). The layouts so far were made on a core of 311.04 x 155.52 um (54.4% with halos), from the
+synthesis estimate. The figures above this section are the plan's estimates, and the measured ones are in the
+run records.

@@ -11,6 +11,10 @@ macros are reached over APB. The block is one flat ASAP7 level at 850 MHz with `
 **Status: not signed off.** The clock tree and global route meet setup and hold at the flow's estimates with no
 overflow (runs cts-2 and grt-1). Detailed routing, the GDS and the whole sign-off run have not been completed.
 
+**RTL freeze** is declared at commit 72855b3: a later RTL change needs a reason from a report, a review or a
+failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 311.04 x 155.52 um die, 2:1 at
+56% utilization counting halos (plan, section Status).
+
 ## Targets
 
 | target | limit | measured | run, commit | state |
@@ -25,7 +29,7 @@ overflow (runs cts-2 and grt-1). Detailed routing, the GDS and the whole sign-of
 | cells | plan 50,000, ceiling 100,000 | 56,836 after synthesis, 68,530 after global route | place-2, grt-1 | met |
 | scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the placed netlist | place-2; `make scan-sim`, cbeb520 | met; routed netlist open |
 | utilization counting halos | 56% | 51.6% placed, 54.8% with repair allowance | place-2, 72855b3 | open: final layout |
-| outline | 2:1 | 315.36 x 157.68 um die | place-2, 72855b3 | not frozen |
+| outline | 2:1 at 56% counting halos | derived: 311.04 x 155.52 um die (core 306.72 x 153.36); layouts so far on a 315.36 x 157.68 um die | grt-1 cell area | derived, not yet used by a run |
 | SLVT share | at most 35% of cells | 8.1% after the tree | `make layout-report` on cts-2's tree, cbeb520 | open: final layout |
 | static IR drop | 2% per rail | 1.33% (VSS) estimated on the floorplan | place-1, store path of 49b2830 at 64 queues | open: final layout |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff function checks, dc4a3a4 | met |
