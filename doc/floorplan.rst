@@ -145,6 +145,11 @@ tracks.
 
 The tightest, 0.32 um on M5, is more than six tracks of 0.048 um. The pin order is part of the hand-off.
 
+Each pin's centre lies on a track of its layer, counted from the die's origin. The core starts 1.08 um above the
+die, an odd number of M4 half pitches, so pins snapped in core coordinates would sit 24 nm off their tracks, and
+the router would reach each of them by a detour (run route-1). The floorplan check fails any port off its
+tracks.
+
 Power grid
 ----------
 

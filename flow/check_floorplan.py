@@ -162,7 +162,21 @@ def check_pins(report, block):
             wrong.append(f"{name} on the {side} edge, wanted {wanted}")
         if layer not in PIN_LAYERS:
             wrong.append(f"{name} on {layer}")
-    report.check("pins", not wrong, f"{len(block.getBTerms())} ports on their edges, on M4 and M5" if not wrong else "; ".join(wrong[:6]))
+        elif not on_track(block, box):
+            wrong.append(f"{name} off the {layer} tracks")
+    report.check("pins", not wrong, f"{len(block.getBTerms())} ports on their edges, on M4 and M5 tracks" if not wrong else "; ".join(wrong[:6]))
+
+
+# The router reaches a pin off its layer's tracks only by a detour, and warns DRT-0421 for each.
+def on_track(block, box):
+    grid = block.findTrackGrid(box.getTechLayer())
+    if grid is None:
+        return False
+    if box.getTechLayer().getDirection() == "HORIZONTAL":
+        centre, tracks = (box.yMin() + box.yMax()) // 2, grid.getGridY()
+    else:
+        centre, tracks = (box.xMin() + box.xMax()) // 2, grid.getGridX()
+    return centre in set(tracks)
 
 
 def clock_root(net):

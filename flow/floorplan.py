@@ -130,15 +130,18 @@ def spread(names, start, end, edge, die, margin):
         raise SystemExit(f"{len(names)} pins need {2 * TRACK * len(names):.1f} um on the {edge} edge, and have {end - start:.1f}")
     pin = PIN_V if edge in ("north", "south") else PIN_H
     placed = []
+    # The tracks start at the die's origin. MARGIN_Y is an odd number of half pitches, so the west pins are snapped
+    # in die coordinates.
+    offset = margin[0] if edge in ("north", "south") else margin[1]
     for i, name in enumerate(names):
-        along = start + (i + 0.5) * pitch
+        along = offset + start + (i + 0.5) * pitch
         along = TRACK_OFFSET + round((along - TRACK_OFFSET) / TRACK) * TRACK
         if edge == "north":
-            x, y = along + margin[0], die[1] - pin["size"][1] / 2
+            x, y = along, die[1] - pin["size"][1] / 2
         elif edge == "south":
-            x, y = along + margin[0], pin["size"][1] / 2
+            x, y = along, pin["size"][1] / 2
         else:
-            x, y = pin["size"][0] / 2, along + margin[1]
+            x, y = pin["size"][0] / 2, along
         placed.append((name, edge, pin["layer"], round(x, 3), round(y, 3), *pin["size"]))
     return placed
 

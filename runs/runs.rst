@@ -79,3 +79,13 @@ router's, and DRC is not run until a GDS exists.
      - not run
      - 2,367 / 1,136 hold buffers in all
      - :doc:`grt-1`
+   * - route-1
+     - grt-1's first database
+     - detailed routing, not finished
+     - 
+     - 
+     - 
+     - 
+     - 8,299 router violations after iteration 1
+     - 
+     - :doc:`route-1`
