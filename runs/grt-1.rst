@@ -49,3 +49,7 @@ machine's memory together (one takes 34 GB).
 Both met setup and hold with no overflow, so detailed routing was started on the first. The worst setup paths
 at global route end at the store macros' clock-gate enables and at the tracker's free bits. The rebuild needed half the hold buffers (1,136 against 2,367). Its placement differs from place-2 in the test
 ports' budget and in the run itself, and the paths behind the difference were not read.
+
+The pictures of the first database after global route were made by ``flow/image.tcl`` (``make flow-image-final``
+takes the same script to the final database): the whole block in ``hqs_grt.png`` and the store with its channels
+in ``hqs_grt_store.png``. The collar logic of each slice pair fills the channel beside the macros' pin edges.
