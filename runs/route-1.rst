@@ -43,5 +43,12 @@ its layer's tracks. On this run's database it reports the 119 west ports, and a 
 (the CI flow of the same commit) passes with all 1,090 ports on their tracks. North and south pins were on their
 tracks.
 
-Next: rebuild from the floorplan with the fixed pins, and write the router's markers after iterations 0 and 1
+The picture of the database (``hqs_grt.png``, see :doc:`grt-1`) points at the likely place. The control logic
+west of the store is packed into one dense region at the placer's density target of 0.60, while the channels
+between the store rows, the strip south of it and the space under the trackers hold few cells. The cells take
+about 29% of the core outside the macros and their halos, so a lower target (around 0.40) would spread them over
+the free area at no cost in outline. This was not tried in the session.
+
+Next: rebuild from the floorplan with the fixed pins and a lower placement density, judge the spread and the
+timing at global route, and write the router's markers after iterations 0 and 1
 (``-drc_report_iter_step 1``) to see where the violations gather before any setting is changed.
