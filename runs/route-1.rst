@@ -2,7 +2,7 @@ route-1: detailed routing of grt-1, not finished
 ================================================
 
 Detailed routing of the first database of :doc:`grt-1` was started at 8 threads with the flow's settings (64
-iterations at most). It was still running when this record was written, in its third iteration, so no routed
+iterations at most). It was in its fourth iteration when the session ended, so no routed
 database, GDS or sign-off run came from it.
 
 .. list-table::
@@ -18,8 +18,8 @@ database, GDS or sign-off run came from it.
      - 8,299
      - 100 min (13 h 8 min of CPU)
    * - 2
-     - 7,817 at half way
-     - 43 min to half way
+     - 6,746
+     - 91 min (11 h 44 min of CPU)
 
 .. code-block:: text
 

@@ -86,6 +86,6 @@ router's, and DRC is not run until a GDS exists.
      - 
      - 
      - 
-     - 8,299 router violations after iteration 1
+     - 6,746 router violations after iteration 2
      - 
      - :doc:`route-1`

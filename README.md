@@ -9,8 +9,8 @@ macros are reached over APB. The block is one flat ASAP7 level at 850 MHz with `
 ![placed layout](runs/hqs_placed.png)
 
 **Status: not signed off.** The clock tree and global route meet setup and hold at the flow's estimates with no
-overflow (runs cts-2 and grt-1). Detailed routing did not finish: after two iterations of 67 and 100 minutes it
-had 8,299 violations left (run route-1), so no GDS and no whole sign-off run exist yet. The west-edge pins were
+overflow (runs cts-2 and grt-1). Detailed routing did not finish: after three iterations of 67, 100 and 91 minutes
+it had 6,746 violations left (run route-1), so no GDS and no whole sign-off run exist yet. The west-edge pins were
 found off their tracks in that run and are fixed in the floorplan script.
 
 **RTL freeze** is declared at commit 72855b3: a later RTL change needs a reason from a report, a review or a
@@ -36,7 +36,7 @@ failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 3
 | static IR drop | 2% per rail | 1.33% (VSS) estimated on the floorplan | place-1, store path of 49b2830 at 64 queues | open: final layout |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff function checks, dc4a3a4 | met |
 | coverage | 90% lines and branches | 99.24% lines, 99.05% branches | signoff function checks, dc4a3a4 | met |
-| DRC, LVS, antennas, routing | clean | not run; 8,299 router violations after iteration 1 of detailed routing | route-1 | open |
+| DRC, LVS, antennas, routing | clean | not run; 6,746 router violations after iteration 2 of detailed routing | route-1 | open |
 
 Runs and their records are in `runs/`.
 
