@@ -1353,6 +1353,12 @@ module hqs_tb;
     u_axi.burst(next_id, addr, length, 5, 1, expect_resp, 0, address_gap, data_gap, ticket);
   endtask
 
+  // beats of random data, wlast on the last one only
+  task automatic wlast_run_on(input int beats);
+    for (int i = 0; i < beats; i++)
+      u_axi.beat_last({8{$urandom()}}, '1, i == beats - 1);
+  endtask
+
   task automatic wlast_bursts();
     int q = 36;
     configure(q, 24'h10_0000, 3, 0, 64'hE000_0000_0000_0036);
@@ -1375,8 +1381,7 @@ module hqs_tb;
       wlast_send(slot_address(q, slot, 1), 0, OKAY, 0, 0, ticket);
       u_axi.beat_last({8{$urandom()}}, '1, 1);
       wlast_send(slot_address(q, slot, 0), 1, SLVERR, address_gap, data_gap, ticket);
-      for (int i = 0; i <= late; i++)
-        u_axi.beat_last({8{$urandom()}}, '1, i == late);
+      wlast_run_on(late + 1);
       wlast_send(slot_address(q, slot, 0), 0, SLVERR, address_gap, data_gap, ticket);
       u_axi.beat(first[255:0], '1, 0);
       wlast_send(slot_address(q, slot, 0), 0, OKAY, 0, 0, ticket);
@@ -1385,16 +1390,14 @@ module hqs_tb;
       // body half already written: a late wlast must leave the first body in place
       u_axi.beat(second[511:256], '1, 0);
       wlast_send(slot_address(q, (slot + 1) % SLOTS, 1), 0, OKAY, 0, 0, ticket);
-      for (int i = 0; i <= late; i++)
-        u_axi.beat_last({8{$urandom()}}, '1, i == late);
+      wlast_run_on(late + 1);
       wlast_send(slot_address(q, (slot + 1) % SLOTS, 1), 0, SLVERR, address_gap, data_gap, ticket);
       u_axi.beat(second[255:0], '1, 0);
       wlast_send(slot_address(q, (slot + 1) % SLOTS, 0), 0, OKAY, 0, 0, ticket);
       expect_packet(q, second, ticket, 0);
 
       // two-beat burst with wlast up to five beats late; the lone header after it finds no body flag
-      for (int i = 0; i <= 1 + late_pair; i++)
-        u_axi.beat_last({8{$urandom()}}, '1, i == 1 + late_pair);
+      wlast_run_on(2 + late_pair);
       wlast_send(slot_address(q, (slot + 2) % SLOTS, 0), 1, SLVERR, address_gap, data_gap, ticket);
       u_axi.beat(third[255:0], '1, 0);
       wlast_send(slot_address(q, (slot + 2) % SLOTS, 0), 0, SLVERR, 0, 0, ticket);
