@@ -26,17 +26,17 @@ failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 3
 | dispatch throughput | 425 M packets/s | 425.17 | bench `workload`, dc4a3a4 | met |
 | push throughput | 425 M packets/s | 425.17 | bench `workload` and `split`, dc4a3a4 | met |
 | BIST pass | under 50,000 cycles | 5,172 (RTL), 5,179 (placed netlist) | bench `bist`, dc4a3a4; `make gates-sim`, cbeb520 | met; routed netlist open |
-| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the placed netlist | bench `bist`; `make gates-sim`, cbeb520 | met; routed netlist open |
+| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the placed netlist | bench `bist`, dc4a3a4; `make gates-sim`, cbeb520 | met; routed netlist open |
 | grant to `dsp_valid` | at most 5 cycles | 3 on the placed netlist | `make gates-sim`, cbeb520 | met; routed netlist open |
-| cells | plan 50,000, ceiling 100,000 | 56,836 after synthesis, 68,530 after global route | place-2, grt-1 | met |
-| scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the placed netlist | place-2; `make scan-sim`, cbeb520 | met; routed netlist open |
+| cells | plan 50,000, ceiling 100,000 | 56,836 after synthesis, 68,530 after global route | place-2, 72855b3; grt-1, flow c46d7c4 | met |
+| scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the placed netlist | place-2, 72855b3; `make scan-sim`, cbeb520 | met; routed netlist open |
 | utilization counting halos | 56% | 51.6% placed, 54.8% with repair allowance | place-2, 72855b3 | open: final layout |
-| outline | 2:1 at 56% counting halos | derived: 311.04 x 155.52 um die (core 306.72 x 153.36); layouts so far on a 315.36 x 157.68 um die | grt-1 cell area | derived, not yet used by a run |
+| outline | 2:1 at 56% counting halos | derived: 311.04 x 155.52 um die (core 306.72 x 153.36); layouts so far on a 315.36 x 157.68 um die | grt-1 cell area, flow c46d7c4 | derived, not yet used by a run |
 | SLVT share | at most 35% of cells | 8.1% after the tree | `make layout-report` on cts-2's tree, cbeb520 | open: final layout |
 | static IR drop | 2% per rail | 1.33% (VSS) estimated on the floorplan | place-1, store path of 49b2830 at 64 queues | open: final layout |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff function checks, dc4a3a4 | met |
 | coverage | 90% lines and branches | 99.24% lines, 99.05% branches | signoff function checks, dc4a3a4 | met |
-| DRC, LVS, antennas, routing | clean | not run; 6,746 router violations after iteration 2 of detailed routing | route-1 | open |
+| DRC, LVS, antennas, routing | clean | not run; 6,746 router violations after iteration 2 of detailed routing | route-1, flow c46d7c4 | open |
 
 Runs and their records are in `runs/`.
 
