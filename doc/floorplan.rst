@@ -244,8 +244,13 @@ Synthesis maps every flop to ``DFFHQNx1`` (``DFFHQx4``, which has no scan twin, 
 ``flow/scan_swap.tcl`` rebuilds each as an ``SDFHx1`` right after the floorplan. ``flow/scan_stitch.tcl`` then
 stitches them after global placement.
 
-* Chains 0 to 14 take the ``clk`` flops. Each is a horizontal band of equal flop count that runs east along its
-  lower half and back west along its upper half, so both of its ends lie near the scan ports on the west edge.
+* Chains 0 to 14 take the ``clk`` flops by clock-gate group. Flops under different gates arrive at different
+  times after the tree (up to 127 ps apart in run cts-2), so each hop of a chain from one gate's flops to
+  another's is a likely hold repair on a scan input. The groups are taken by the centre of their flops from
+  west to east, a group that does not fit in what is left of a chain is split by location, and within its part
+  of a group the chain walks to the nearest flop not yet taken, starting from the scan-in port. On the placement
+  of run cts-3 this gives 309 hops between groups, against 4,833 for the horizontal bands used up to run
+  route-1, for 40 mm of chain wire instead of 21 mm (Manhattan distance between consecutive flops).
 * Chain 15 takes the ``pclk`` flops in the same way.
 * The two stages of each synchronizer stay next to each other, first stage first. The synchronizers are found
   from the instances of ``hqs_sync`` and ``hqs_reset_sync`` that synthesis records before the names are

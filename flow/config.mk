@@ -54,7 +54,12 @@ export PDN_TCL = $(HQS_FLOW)/pdn.tcl
 export TIE_SEPARATION = 5
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# At 0.60, the control logic formed one region of 0.5 to 0.8 local density after the tree and repair, while the
+# cells take 30% of the free core (route-1). 0.45 spreads it over a third more area.
+export PLACE_DENSITY = 0.45
+# One empty site each side of every cell from detailed placement on: most of route-1's first-pass violations
+# were M2 end-of-line and short errors between neighbouring cells' pin accesses.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(HQS_FLOW)/scan_stitch.tcl
 
 # CLOCK TREE
@@ -66,6 +71,9 @@ export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(HQS_FLOW)/grt_layers.tcl
+# The router's markers after every iteration, not every fifth, to see where violations gather.
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -11,6 +11,8 @@ report_worst_slack -min
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at the slow one and hold, with its margin, at the fast one.
 repair_timing_helper -setup
+# The worst hold path before its repair, for the run's record
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

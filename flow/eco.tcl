@@ -28,6 +28,9 @@ repair_design
 repair_timing -setup -setup_margin $::env(HQS_ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(HQS_ECO_HOLD_MARGIN)
 
+# The flow's padding of one site each side holds in the round's legalization too.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {

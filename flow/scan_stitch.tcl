@@ -1,6 +1,6 @@
 # SCAN CHAINS
-# Sixteen chains stitched by location after global placement: chains 0 to 14 take the clk flops in bands
-# over the core, chain 15 the pclk flops. SDFH has only QN, so each stage inverts and the chain list records it.
+# Sixteen chains stitched after global placement: chains 0 to 14 take the clk flops by clock-gate group (see
+# CHAIN ORDER), chain 15 the pclk flops. SDFH has only QN, so each stage inverts and the chain list records it.
 # The two stages of every synchronizer stay next to each other, first stage first, so no first stage feeds
 # anything but its second stage and no chain ends on one.
 set block [ord::get_db_block]
@@ -123,12 +123,17 @@ dict for {name inst} $flops {
 }
 
 # CHAIN ORDER
-# The scan ports stand on the west edge, so each chain takes a horizontal band of equal flop count and runs east
-# along its lower half and back west along its upper half, starting and ending near the ports.
-set keyed {core {} pclk {}}
+# Flops under different clock gates arrive at different times after the tree (cts-2 measured up to 127 ps
+# between gated and ungated registers), so every hop of a chain from one gate's flops to another's is a likely
+# hold repair on a scan input. Chains made of horizontal bands hopped between gates at almost every flop and
+# needed thousands of hold buffers. Here each chain runs through whole clock-gate groups: the groups are taken
+# by the centre of their flops from west to east, a group that does not fit in what is left of a chain is split
+# by location, and within its part of a group a chain walks to the nearest flop not yet taken.
+set grouped {core {} pclk {}}
 foreach unit $units {
     set head [dict get $flops [lindex $unit 0]]
-    set root [hqs_clock_root [[$head findITerm CLK] getNet]]
+    set clock_net [[$head findITerm CLK] getNet]
+    set root [hqs_clock_root $clock_net]
     if {$root eq "clk"} {
         set domain core
     } elseif {$root eq "pclk"} {
@@ -137,26 +142,76 @@ foreach unit $units {
         error "scan_stitch: [lindex $unit 0] is clocked from $root"
     }
     lassign [$head getLocation] x y
-    dict lappend keyed $domain [list $x $y $unit]
+    set groups [dict get $grouped $domain]
+    dict lappend groups [$clock_net getName] [list $x $y $unit]
+    dict set grouped $domain $groups
 }
 
-proc hqs_u_turn {entries} {
-    set by_y [lsort -real -index 1 $entries]
-    set half [expr {[llength $by_y] / 2}]
-    set order {}
-    foreach entry [lsort -real -index 0 [lrange $by_y 0 [expr {$half - 1}]]] {
-        lappend order {*}[lindex $entry 2]
+# The groups of a domain as one list of entries, group after group by the x of their centres, each group's
+# entries by x, and each entry tagged with its group
+proc hqs_group_sequence {groups} {
+    set centres {}
+    dict for {name entries} $groups {
+        set sum 0.0
+        foreach entry $entries {
+            set sum [expr {$sum + [lindex $entry 0]}]
+        }
+        lappend centres [list $name [expr {$sum / [llength $entries]}]]
     }
-    foreach entry [lsort -real -decreasing -index 0 [lrange $by_y $half end]] {
-        lappend order {*}[lindex $entry 2]
+    set sequence {}
+    foreach centre [lsort -real -index 1 $centres] {
+        set name [lindex $centre 0]
+        foreach entry [lsort -real -index 0 [dict get $groups $name]] {
+            lappend sequence [list {*}$entry $name]
+        }
+    }
+    return $sequence
+}
+
+# A chain's flops in stitching order: each run of one group is walked nearest-first, starting from where the
+# previous run ended, and the first run from the scan-in port
+proc hqs_walk {entries start} {
+    set order {}
+    set here $start
+    set index 0
+    while {$index < [llength $entries]} {
+        set group [lindex $entries $index 3]
+        set run {}
+        while {$index < [llength $entries] && [lindex $entries $index 3] eq $group} {
+            lappend run [lindex $entries $index]
+            incr index
+        }
+        while {[llength $run]} {
+            lassign $here hx hy
+            set best 0
+            set best_distance 1e30
+            set position 0
+            foreach entry $run {
+                set distance [expr {abs([lindex $entry 0] - $hx) + abs([lindex $entry 1] - $hy)}]
+                if {$distance < $best_distance} {
+                    set best $position
+                    set best_distance $distance
+                }
+                incr position
+            }
+            set entry [lindex $run $best]
+            set run [lreplace $run $best $best]
+            lappend order {*}[lindex $entry 2]
+            set here [lrange $entry 0 1]
+        }
     }
     return $order
 }
 
+proc hqs_port_place {bterm} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # CHAIN MEMBERSHIP
-set core_units [lsort -real -index 1 [dict get $keyed core]]
+set core_entries [hqs_group_sequence [dict get $grouped core]]
 set core_flops 0
-foreach entry $core_units {
+foreach entry $core_entries {
     incr core_flops [llength [lindex $entry 2]]
 }
 set target [expr {int(ceil($core_flops / double($chains - 1)))}]
@@ -164,28 +219,36 @@ if {$target > $longest} {
     error "scan_stitch: $core_flops clk flops need chains of $target, over $longest"
 }
 set members [lrepeat $chains {}]
-set band {}
+set part {}
 set count 0
 set chain 0
-foreach entry $core_units {
+foreach entry $core_entries {
     set size [llength [lindex $entry 2]]
     if {$count + $size > $target && $chain < $chains - 2} {
-        lset members $chain [hqs_u_turn $band]
+        lset members $chain [hqs_walk $part [hqs_port_place [$block findBTerm "scan_in\[$chain\]"]]]
         incr chain
-        set band {}
+        set part {}
         set count 0
     }
-    lappend band $entry
+    lappend part $entry
     incr count $size
 }
-lset members $chain [hqs_u_turn $band]
-lset members 15 [hqs_u_turn [dict get $keyed pclk]]
+lset members $chain [hqs_walk $part [hqs_port_place [$block findBTerm "scan_in\[$chain\]"]]]
+lset members 15 [hqs_walk [hqs_group_sequence [dict get $grouped pclk]] [hqs_port_place [$block findBTerm "scan_in\[15\]"]]]
+set hops 0
+foreach order $members {
+    set previous ""
+    foreach name $order {
+        set net [[[dict get $flops $name] findITerm CLK] getNet]
+        if {$previous ne "" && $net ne $previous} {
+            incr hops
+        }
+        set previous $net
+    }
+}
+puts "scan_stitch: $hops hops between clock-gate groups"
 
 # STITCHING
-proc hqs_port_place {bterm} {
-    set box [$bterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc hqs_buffer_at {name master input output place} {
     set block [ord::get_db_block]

@@ -89,3 +89,13 @@ router's, and DRC is not run until a GDS exists.
      - 6,746 router violations after iteration 2
      - 
      - :doc:`route-1`
+   * - cts-3
+     - 72855b3, flow of this record; and on the derived outline
+     - clock tree, stopped in hold repair
+     - +0.05 after setup repair
+     - 
+     - -26.8 ps after 6,243 buffers, not converging / -33.7 ps after 7,714
+     - not routed
+     - not run
+     - 8,655 um2 of cells after global placement
+     - :doc:`cts-3`
