@@ -99,3 +99,13 @@ router's, and DRC is not run until a GDS exists.
      - not run
      - 8,655 um2 of cells after global placement
      - :doc:`cts-3`
+   * - outline-1
+     - 72855b3, flow of 82e4c58, derived outline
+     - global route (stopped there by plan)
+     - +0.02 after repair (-77.9 before)
+     - 0
+     - met with the 20 ps margin
+     - 0
+     - not run
+     - 55.1% counting halos, core 306.72 x 153.36 um
+     - :doc:`outline-1`
