@@ -98,6 +98,18 @@ The collar channels and the middle channel carry partial soft blockages (60% and
 placer from packing unrelated logic into the channels, whose mouths overflowed in global routing on other
 blocks, and still leave the collars and the read data register their room.
 
+Placement and global route
+--------------------------
+
+The cells take about 30% of the core's free rows. At the platform's placement density of 0.60 the control logic
+formed one region of 0.5 to 0.8 local density after the tree and repair (10 um bins, run route-1), and most of
+the router's first-pass violations were M2 end-of-line and short errors between neighbouring cells. The flow
+now places at a density of 0.45, which spreads the control logic over the whole region west of the store (12 of
+317 bins at 0.5 or more after global route, against 102 before), and keeps one empty site on each side of every
+cell from detailed placement on. Global route sees less capacity on M2 (0.50) and M3 (0.40) and more on M5 to
+M7 (0.15) than the platform's even 0.25, set just before global routing (``flow/grt_layers.tcl``) so that the
+placer's routability mode keeps the platform's figures. The runs are route-1 and route-2.
+
 Pins
 ----
 

@@ -72,11 +72,12 @@ export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(HQS_FLOW)/grt_layers.tcl
-# The router's markers after every iteration, not every fifth, to see where violations gather. HQS_ROUTE_ITERATIONS
-# bounds the iterations: a run that must end in a given time sets it on make's command line, and ends with a
-# database whose violations sign-off lists.
-export HQS_ROUTE_ITERATIONS ?= 64
-export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1 -droute_end_iter $(HQS_ROUTE_ITERATIONS)
+# The router's markers after every iteration, not every fifth, to see where violations gather.
+# HQS_ROUTE_END_ITERATION is the router's last iteration, counted from 0 (0 is the first pass alone). A run that
+# must end in a given time sets it on make's command line, and ends with a database whose violations sign-off
+# lists.
+export HQS_ROUTE_END_ITERATION ?= 64
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1 -droute_end_iter $(HQS_ROUTE_END_ITERATION)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
