@@ -35,11 +35,16 @@ xprop-selftest: synth
 	! tests/xprop/run.sh $(FLOW_RESULTS)/1_2_yosys.v build/xprop/selftest +no_reset
 
 # SIGN-OFF
-# The whole sign-off run, then the project's own netlist and layout checks, which read its extracted parasitics.
-# Every check runs even when an earlier one fails, and the target fails if any did.
+# The whole sign-off run, with the project's own netlist simulations beside it on one core each, then the layout
+# report, which reads the run's extracted parasitics. Every check runs even when an earlier one fails, and the
+# target fails if any did.
 SIGNOFF_ARGS ?=
 signoff: finish
+	mkdir -p build/netsim
 	status=0; \
+	$(MAKE) -k -j3 xprop scan-sim gates-sim > build/netsim/checks.log 2>&1 & sims=$$!; \
 	signoff run signoff/hqs.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k xprop scan-sim gates-sim layout-report || status=1; \
+	wait $$sims || { status=1; echo "Error: a netlist simulation failed"; }; \
+	cat build/netsim/checks.log; \
+	$(MAKE) -k layout-report || status=1; \
 	exit $$status

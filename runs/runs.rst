@@ -109,3 +109,13 @@ router's, and DRC is not run until a GDS exists.
      - not run
      - 55.1% counting halos, core 306.72 x 153.36 um
      - :doc:`outline-1`
+   * - route-2
+     - 72855b3, flow of 577ae6a, first pass of detailed routing only
+     - GDS and a whole sign-off run
+     - -15.2 (SS, func and bist, extracted)
+     - -0.089
+     - +5.5 ps at FF
+     - 0 at global route
+     - 21,452 router violations; 16 DRC rules; 934 LVS shorts
+     - 62,699 cells, 8,482 um2 of cells, 43.7% of the core without halos
+     - :doc:`route-2`

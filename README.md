@@ -6,12 +6,17 @@ round-robin arbiter with reservation credits grants one queue every two cycles, 
 valid/ready port. A 512-entry tracker returns credits on completion. Descriptors, status and memory BIST of all 20
 macros are reached over APB. The block is one flat ASAP7 level at 850 MHz with ``NUM_QUEUES`` = 48.
 
-![placed layout](runs/hqs_placed.png)
+![routed layout](runs/hqs_routed.png)
 
-**Status: not signed off.** The clock tree and global route meet setup and hold at the flow's estimates with no
-overflow (runs cts-2 and grt-1). Detailed routing did not finish: after three iterations of 67, 100 and 91 minutes
-it had 6,746 violations left (run route-1), so no GDS and no whole sign-off run exist yet. The west-edge pins were
-found off their tracks in that run and are fixed in the floorplan script.
+**Status: not signed off.** The block was routed, streamed to GDS and run through the whole sign-off in all three
+modes (run route-2), but its detailed route is the router's first pass alone, stopped there for time with
+21,452 router violations. The verdict was SIGNOFF FAIL: routing, DRC and LVS are open on those violations,
+setup misses by 15.2 ps at SS, port-register skew is 64.8 ps against 58.8, and nine scan pins are up to 11 ps
+over the slew limit. Fourteen more groups failed only because `signoff/pending` still held rows, written before
+the run, for checks that now pass; their other items all passed (equivalence, crossings, the bench on the
+netlist, IR drop, power, the grid and the rest). Those rows are removed, and the six open groups stand in
+`signoff/pending` with their figures. Hold is met in every mode, and the project's own scan, BIST and four-state
+checks pass on the routed netlist.
 
 **RTL freeze** is declared at commit 72855b3: a later RTL change needs a reason from a report, a review or a
 failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 311.04 x 155.52 um die, 2:1 at
@@ -21,22 +26,26 @@ failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 3
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at SS, setup | 1.176 ns, 35 ps uncertainty, 5% OCV | +0.30 ps at global route, propagated clocks | grt-1, flow c46d7c4 | open: not routed |
-| hold | 8 ps uncertainty, FF | +20.0 ps with the flow's 20 ps margin at global route | grt-1, flow c46d7c4 | open: not routed |
+| core clock at SS, setup | 1.176 ns, 35 ps uncertainty, 5% OCV | -15.2 ps in func and bist (13 and 6 endpoints); shift +283 ps; extracted, on the first-pass route | route-2, flow of 577ae6a, `signoff run` | open |
+| hold | 8 ps uncertainty, FF | +5.5 ps worst over the three modes, extracted | route-2, flow of 577ae6a, `signoff run` | met on this route |
 | dispatch throughput | 425 M packets/s | 425.17 | bench `workload`, dc4a3a4 | met |
 | push throughput | 425 M packets/s | 425.17 | bench `workload` and `split`, dc4a3a4 | met |
-| BIST pass | under 50,000 cycles | 5,172 (RTL), 5,179 (placed netlist) | bench `bist`, dc4a3a4; `make gates-sim`, cbeb520 | met; routed netlist open |
-| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the placed netlist | bench `bist`, dc4a3a4; `make gates-sim`, cbeb520 | met; routed netlist open |
-| grant to `dsp_valid` | at most 5 cycles | 3 on the placed netlist | `make gates-sim`, cbeb520 | met; routed netlist open |
-| cells | plan 50,000, ceiling 100,000 | 56,836 after synthesis, 68,530 after global route | place-2, 72855b3; grt-1, flow c46d7c4 | met |
-| scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the placed netlist | place-2, 72855b3; `make scan-sim`, cbeb520 | met; routed netlist open |
+| BIST pass | under 50,000 cycles | 5,172 (RTL), 5,179 (routed netlist) | bench `bist`, dc4a3a4; `make gates-sim` on route-2, flow of 577ae6a | met |
+| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the routed netlist | bench `bist`, dc4a3a4; `make gates-sim` on route-2, flow of 577ae6a | met |
+| grant to `dsp_valid` | at most 5 cycles | 3 on the routed netlist | `make gates-sim` on route-2, flow of 577ae6a | met |
+| cells | plan 50,000, ceiling 100,000 | 56,816 after synthesis, 62,699 placed at the end (taps and fill apart) | route-2, flow of 577ae6a, `signoff run` | met |
+| scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the routed netlist | `make scan-sim` on route-2, flow of 577ae6a | met |
 | utilization counting halos | 56% | 51.6% placed, 54.8% with repair allowance | place-2, 72855b3 | open: final layout |
-| outline | 2:1 at 56% counting halos | derived: 311.04 x 155.52 um die (core 306.72 x 153.36); layouts so far on a 315.36 x 157.68 um die | grt-1 cell area, flow c46d7c4 | derived, not yet used by a run |
+| outline | 2:1 at 56% counting halos | derived: 311.04 x 155.52 um die (core 306.72 x 153.36), 55.1% at global route with no overflow; route-2 still on a 315.36 x 157.68 um die | outline-1, flow of 82e4c58 | derived; global route only |
 | SLVT share | at most 35% of cells | 8.1% after the tree | `make layout-report` on cts-2's tree, cbeb520 | open: final layout |
-| static IR drop | 2% per rail | 1.33% (VSS) estimated on the floorplan | place-1, store path of 49b2830 at 64 queues | open: final layout |
+| static IR drop | 2% per rail | 1.74% (VSS), 0.95% (VDD), at the bumps of `signoff/hqs.power.toml` | route-2, flow of 577ae6a, `signoff run` | met |
+| power | none set | 70.15 mW at TT on the bench's workload, 55.6 of it in the macros | route-2, flow of 577ae6a, `signoff run` | reported |
+| port-register skew | within the sign-off bar (58.8 ps at SS) | 64.8 ps, 58 of 1,354 port registers over | route-2, flow of 577ae6a, `signoff run` | open |
+| slew | 0.32 ns | 0.331 ns at two scan inputs (SS), 0.323 ns at seven scan enables (FF) | route-2, flow of 577ae6a, `signoff run` | open |
+| equivalence, crossings | pass | pass (synthesis against the final netlist; 121 crossings) | route-2, flow of 577ae6a, `signoff run` | met |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff function checks, dc4a3a4 | met |
 | coverage | 90% lines and branches | 99.24% lines, 99.05% branches | signoff function checks, dc4a3a4 | met |
-| DRC, LVS, antennas, routing | clean | not run; 6,746 router violations after iteration 2 of detailed routing | route-1, flow c46d7c4 | open |
+| DRC, LVS, antennas, routing | clean | antennas: the kit has no rules, and the router's check found none; 21,452 router violations after the first pass, 16 DRC rules broken in the windows drawn, 934 LVS shorts | route-2, flow of 577ae6a, `signoff run` | open: route not finished |
 
 Runs and their records are in `runs/`.
 
