@@ -179,3 +179,12 @@ Open after this run
 - The -15.2 ps setup miss and the slew misses, by the ECO stage (``make eco``) on a completed route.
 - Port-register skew: the tree builder puts the port registers 65 ps from the mean.
 - The layouts move to the derived outline (:doc:`outline-1`) once a route on it completes.
+
+The project's own checks in the same ``make signoff``: four-state (synthesized netlist), all 16 chains flushed
+(routed netlist), BIST 5,179 cycles with a stuck bit in each macro flagged for that macro alone and grant to
+``dsp_valid`` in 3 cycles (routed netlist), and the layout report: 53.53% utilization counting halos (goal 56%,
+reported), SLVT 7.82% of 62,628 logic cells (limit 35%), port-register offsets as sign-off found them, and no
+clock-path slew limit in the SDC, so clock slew is reported only (141 ps at most, SS). The target ended with
+status 2 because the sign-off run failed; every own check passed. The layout report's console table printed
+one pin name with a stray suffix (``clkbuf_0_pclk/A_pclk/A`` for shift, SS, pclk) while its facts file holds the
+right name; the cause was not found.
