@@ -939,7 +939,7 @@ counting halos is 306.72 x 153.36 um, which the store's width also needs, and th
 (48,373 um2). The layouts so far were made on a core of 311.04 x 155.52 um (54.4% with halos), from the
 synthesis estimate. The derived outline reached global route with no overflow and setup and hold met at the
 flow's estimates (run outline-1, 55.1% counting halos). The first routed layout and its whole sign-off run (run
-route-2) found no reason for an RTL change: its 15 ps setup miss, on the quota logic, came with the parasitics of an
-unfinished route where global route had met setup, and its other misses come from that route and the clock
-tree. The figures above this
-section are the plan's estimates, and the measured ones are in the run records.
+route-2) found no reason for an RTL change: its 15 ps setup miss, on the quota logic, came with the parasitics
+of an unfinished route where global route had met setup, and its other misses come from that route and the
+clock tree. The figures above this section are the plan's estimates, and the measured ones are in the run
+records.
