@@ -1,11 +1,12 @@
 # LOAD
-# The routed and filled database with the sign-off run's parasitics, the slow corner for setup and the fast one
-# for hold. Nets that the round changes are estimated again from their new routes.
+# The routed and filled database with its extracted parasitics (flow/eco_extract.tcl, one set of rules for both
+# corners), the slow corner for setup and the fast one for hold. Nets that the round changes are estimated again
+# from their new routes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(HQS_ECO_SPEF)/SS.spef
-read_spef -corner fast $::env(HQS_ECO_SPEF)/FF.spef
+read_spef -corner slow $::env(HQS_ECO_SPEF)
+read_spef -corner fast $::env(HQS_ECO_SPEF)
 puts "eco: before the round"
 report_worst_slack -max
 report_worst_slack -min
@@ -24,7 +25,22 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design
+
+# PORT-REGISTER SKEW
+# Registers on the core clock's port paths within 5% of its period of the mean arrival, with a guard band of
+# HQS_ECO_SKEW_GUARD ps. The ladder goes from the tree's own buffer to the slowest delay cell.
+source $::env(HQS_FLOW)/eco_skew.tcl
+set period [get_property [get_clocks clk] period]
+puts "eco: clk period $period"
+hqs_port_skew_repair clk {axi_* dsp_* cpl_*} slow [expr {0.05 * $period * 1e-12}] \
+    [expr {$::env(HQS_ECO_SKEW_GUARD) * 1e-12}] \
+    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+repair_design -slew_margin $::env(HQS_ECO_SLEW_MARGIN) -cap_margin $::env(HQS_ECO_SLEW_MARGIN)
+# One split of each net still over its slew limit at any corner. Until the changed nets are routed, their
+# parasitics are the old net's, so the count printed after the split is not yet the routed figure.
+source $::env(HQS_FLOW)/eco_slew.tcl
+hqs_split_slew_nets BUFx12f_ASAP7_75t_R 1
 repair_timing -setup -setup_margin $::env(HQS_ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(HQS_ECO_HOLD_MARGIN)
 
@@ -67,6 +83,14 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+if {[info exists ::env(HQS_ECO_DRY)] && $::env(HQS_ECO_DRY)} {
+    puts "eco: HQS_ECO_DRY is set: the round stops before detailed routing and writes no database"
+    exit
+}
 
 # ROUTING
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1

@@ -13,7 +13,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile \
 	HQS_FLOORPLAN=$(ROOT)/$(FLOW_FLOORPLAN) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(if $(FLOW_QUICK),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
-.PHONY: synth floorplan place cts route finish eco flow-check ir-estimate bumps flow-image flow-image-final
+.PHONY: synth floorplan place cts route finish eco eco-spef eco-round flow-check ir-estimate bumps flow-image flow-image-final
 
 # MACRO VIEWS FOR THE FAST CORNER
 FLOW_MACROS = fakeram_256x64 fakeram7_256x34 fakeregfile_64x64
@@ -50,14 +50,26 @@ finish: floorplan
 	$(FLOW_MAKE) finish
 
 # ECO ROUND
-# Repairs the routed database against the sign-off run's parasitics (ECO_SPEF holds SS.spef and FF.spef), routes
-# the changed nets, and finishes again from the result. It always starts from the routed, filled database.
-ECO_SPEF ?= build/signoff/hqs/parasitics
-ECO_SETUP_MARGIN ?= 5
+# Extracts the routed database in a session of its own (flow/eco_extract.tcl), then repairs it against those
+# parasitics (flow/eco.tcl): port-register skew, slew and capacitance with a margin in percent, setup and hold
+# with margins in ps. It routes the changed nets and finishes again from the result. It always starts from the
+# routed, filled database. ECO_DRY=1 stops the round before detailed routing and writes nothing.
+ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
-eco:
-	$(FLOW_MAKE) HQS_ECO_SPEF=$(ROOT)/$(ECO_SPEF) HQS_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-		HQS_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+ECO_SLEW_MARGIN ?= 5
+ECO_SKEW_GUARD ?= 6
+ECO_DRY ?= 0
+ECO_SPEF = $(ROOT)/$(FLOW_WORK)/eco/routed.spef
+eco-spef:
+	$(FLOW_MAKE) HQS_ECO_SPEF=$(ECO_SPEF) RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+
+eco-round: eco-spef
+	$(FLOW_MAKE) HQS_ECO_SPEF=$(ECO_SPEF) HQS_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		HQS_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HQS_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+		HQS_ECO_SKEW_GUARD=$(ECO_SKEW_GUARD) HQS_ECO_DRY=$(ECO_DRY) \
+		RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+eco: eco-round
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) do-finish do-gds
 
