@@ -110,6 +110,46 @@ cell from detailed placement on. Global route sees less capacity on M2 (0.50) an
 M7 (0.15) than the platform's even 0.25, set just before global routing (``flow/grt_layers.tcl``) so that the
 placer's routability mode keeps the platform's figures. The runs are route-1 and route-2.
 
+Hold buffers
+------------
+
+The tree's timing repair inserted 5,384 hold buffers in route-2 (+1.9% of the cell area), all ``BUFx2_ASAP7_75t_R``.
+Following each buffer's output to the pins that it reaches (a script run on the tree's database, not kept):
+3,341 end at a scan input (``SI``), 524 at a flop's ``D``, 2,167 in logic and 36 at a macro. Most of them
+therefore sit on the chains' direct hops from one flop's ``QN`` to the next flop's ``SI``, which have no logic to
+delay them. The flow's mode leaves ``scan_en`` free, so these hops get hold repair with the 20 ps margin, and
+hold in shift mode is a real requirement on the same tree, so the buffers stay. The likely reason for so many,
+not measured hop by hop, is that a hop's clock-to-output delay is smaller than the difference in clock arrival
+between the leaf nets that it joins plus the margin; a chain order that follows the clock arrivals would then
+need fewer.
+
+Repair after routing
+--------------------
+
+``make eco`` is a scripted round on the routed, filled database (``flow/eco.tcl``). It first extracts the
+database in a session of its own (``flow/eco_extract.tcl``; extraction drops the router's patches, so that
+session writes no database) and reads the one SPEF at both corners. Then, in order:
+
+- port-register skew (``flow/eco_skew.tcl``): the clock arrival at each register is the midpoint of its early
+  and late rising-edge arrival, as in the port budgets, and the window is 5% of the period around the mean over
+  all the clock's registers, less a guard band (``ECO_SKEW_GUARD``, 6 ps). Each clock gate above an early port
+  register gets a buffer ahead of its clock pin, slowed down a ladder of cells while its earliest port register
+  stays early and its latest stays inside the window;
+- ``repair_design`` with a slew and capacitance margin (``ECO_SLEW_MARGIN``, 5%), then one split of every net
+  still over its slew limit at any corner (``flow/eco_slew.tcl``): the half of its sinks farthest from the
+  driver moves behind a new buffer;
+- setup repair with a margin (``ECO_SETUP_MARGIN``, 10 ps, as the extraction gives cut layers no resistance)
+  and hold repair with a margin (``ECO_HOLD_MARGIN``, 10 ps);
+- legalization with the unchanged cells locked, then the wires of every net on a new, resized or moved cell
+  are removed, and the router draws them again, then filler.
+
+``ECO_DRY=1`` stops the round before detailed routing. Such a dry run on route-2's first-pass database measured
+the port-register skew as sign-off did (-64.8 ps at SS, against a mean of 469.9 ps): all 261 early port
+registers were ``u_dispatch.output_entry`` flops under one clock gate, ``u_dispatch.u_output_gate.u_icg``, and
+one ``BUFx2_ASAP7_75t_L`` ahead of its clock pin brought the worst to -46.5 ps. The scan-enable leaf net of 81
+sinks, over the limit at FF, was split, and setup went from -15.2 to +10.5 ps with 81 resized cells, leaving
+267 nets to route again.
+
 Pins
 ----
 
