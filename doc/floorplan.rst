@@ -150,6 +150,11 @@ one ``BUFx2_ASAP7_75t_L`` ahead of its clock pin brought the worst to -46.5 ps. 
 sinks, over the limit at FF, was split, and setup went from -15.2 to +10.5 ps with 81 resized cells, leaving
 267 nets to route again.
 
+On the complete route (run route-3) the round computed the same kind of repairs (one skew buffer, 7 buffers in
+4 slew nets, 92 resized cells, 18 hold buffers, 276 nets to route again), but the router's first pass redrew
+every tile of the block rather than the changed nets alone, and the round was stopped. Until the round routes
+only what it changed, its repairs are not in the layout.
+
 Pins
 ----
 

@@ -119,3 +119,13 @@ router's, and DRC is not run until a GDS exists.
      - 21,452 router violations; 16 DRC rules; 934 LVS shorts
      - 62,699 cells, 8,482 um2 of cells, 43.7% of the core without halos
      - :doc:`route-2`
+   * - route-3
+     - 72855b3, flow of 577ae6a (route), 61879ec (ECO round, stopped)
+     - complete detailed route, GDS and a whole sign-off run
+     - -16.2 (SS, func and bist, extracted)
+     - -0.057
+     - +5.7 ps at FF
+     - 0 at global route
+     - 0 router violations; DRC and LVS pass
+     - 62,699 cells, 8,482 um2 of cells
+     - :doc:`route-3`

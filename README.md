@@ -8,15 +8,15 @@ macros are reached over APB. The block is one flat ASAP7 level at 850 MHz with `
 
 ![routed layout](runs/hqs_routed.png)
 
-**Status: not signed off.** The block was routed, streamed to GDS and run through the whole sign-off in all three
-modes (run route-2), but its detailed route is the router's first pass alone, stopped there for time with
-21,452 router violations. The verdict was SIGNOFF FAIL: routing, DRC and LVS are open on those violations,
-setup misses by 15.2 ps at SS, port-register skew is 64.8 ps against 58.8, and nine scan pins are up to 11 ps
-over the slew limit. Fourteen more groups failed only because `signoff/pending` still held rows, written before
-the run, for checks that now pass; their other items all passed (equivalence, crossings, the bench on the
-netlist, IR drop, power, the grid and the rest). Those rows are removed, and the six open groups stand in
-`signoff/pending` with their figures. Hold is met in every mode, and the project's own scan, BIST and four-state
-checks pass on the routed netlist.
+**Status: not signed off.** The block is fully routed with no router violation, streamed to GDS and run
+through the whole sign-off in all three modes (run route-3). Routing, DRC and LVS pass; IR drop, power,
+equivalence, crossings, the bench on the netlist and the other groups pass; hold is met in every mode. The
+verdict is SIGNOFF FAIL on three open groups: setup misses by 16.2 ps at SS, port-register skew is 66.0 ps
+against 58.8, and 17 sinks of one inverter's net and one scan input are up to 54 ps over the 0.32 ns slew
+limit. Routing, DRC and LVS failed only on their rows from route-2 in `signoff/pending`, which are removed after
+the run; the three open groups stand there with their figures. The ECO round (`make eco`) has repairs for all
+three, but its detailed route redrew the whole block and was stopped, so they are not yet in the layout. The
+project's own scan, BIST and four-state checks pass on the routed netlist.
 
 **RTL freeze** is declared at commit 72855b3: a later RTL change needs a reason from a report, a review or a
 failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 311.04 x 155.52 um die, 2:1 at
@@ -26,26 +26,26 @@ failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 3
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at SS, setup | 1.176 ns, 35 ps uncertainty, 5% OCV | -15.2 ps in func and bist (13 and 6 endpoints); shift +283 ps; extracted, on the first-pass route | route-2, flow of 577ae6a, `signoff run` | open |
-| hold | 8 ps uncertainty, FF | +5.5 ps worst over the three modes, extracted | route-2, flow of 577ae6a, `signoff run` | met on this route |
+| core clock at SS, setup | 1.176 ns, 35 ps uncertainty, 5% OCV | -16.2 ps in func (9 endpoints) and bist (3); shift +302 ps; extracted, complete route | route-3, flow of 577ae6a, `signoff run` | open |
+| hold | 8 ps uncertainty, FF | +5.7 ps worst over the three modes, extracted | route-3, flow of 577ae6a, `signoff run` | met |
 | dispatch throughput | 425 M packets/s | 425.17 | bench `workload`, dc4a3a4 | met |
 | push throughput | 425 M packets/s | 425.17 | bench `workload` and `split`, dc4a3a4 | met |
-| BIST pass | under 50,000 cycles | 5,172 (RTL), 5,179 (routed netlist) | bench `bist`, dc4a3a4; `make gates-sim` on route-2, flow of 577ae6a | met |
-| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the routed netlist | bench `bist`, dc4a3a4; `make gates-sim` on route-2, flow of 577ae6a | met |
-| grant to `dsp_valid` | at most 5 cycles | 3 on the routed netlist | `make gates-sim` on route-2, flow of 577ae6a | met |
-| cells | plan 50,000, ceiling 100,000 | 56,816 after synthesis, 62,699 placed at the end (taps and fill apart) | route-2, flow of 577ae6a, `signoff run` | met |
-| scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the routed netlist | `make scan-sim` on route-2, flow of 577ae6a | met |
+| BIST pass | under 50,000 cycles | 5,172 (RTL), 5,179 (routed netlist) | bench `bist`, dc4a3a4; `make gates-sim` on route-3, flow of 577ae6a | met |
+| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the routed netlist | bench `bist`, dc4a3a4; `make gates-sim` on route-3, flow of 577ae6a | met |
+| grant to `dsp_valid` | at most 5 cycles | 3 on the routed netlist | `make gates-sim` on route-3, flow of 577ae6a | met |
+| cells | plan 50,000, ceiling 100,000 | 56,816 after synthesis, 62,699 placed at the end (taps and fill apart) | route-3, flow of 577ae6a, `signoff run` | met |
+| scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the routed netlist | `make scan-sim` on route-3, flow of 577ae6a | met |
 | utilization counting halos | 56% | 53.5% on the final layout (315.36 x 157.68 um die) | `make layout-report` on route-2, flow of 577ae6a | below the goal: the derived outline (outline-1) gives 55.1% |
 | outline | 2:1 at 56% counting halos | derived: 311.04 x 155.52 um die (core 306.72 x 153.36), 55.1% at global route with no overflow; route-2 still on a 315.36 x 157.68 um die | outline-1, flow of 82e4c58 | derived; global route only |
 | SLVT share | at most 35% of cells | 7.8% of 62,628 logic cells | `make layout-report` on route-2, flow of 577ae6a | met |
-| static IR drop | 2% per rail | 1.74% (VSS), 0.95% (VDD), at the bumps of `signoff/hqs.power.toml` | route-2, flow of 577ae6a, `signoff run` | met |
-| power | none set | 70.15 mW at TT on the bench's workload, 55.6 of it in the macros | route-2, flow of 577ae6a, `signoff run` | reported |
-| port-register skew | within the sign-off bar (58.8 ps at SS) | 64.8 ps, 58 of 1,354 port registers over | route-2, flow of 577ae6a, `signoff run` | open |
-| slew | 0.32 ns | 0.331 ns at two scan inputs (SS), 0.323 ns at seven scan enables (FF) | route-2, flow of 577ae6a, `signoff run` | open |
-| equivalence, crossings | pass | pass (synthesis against the final netlist; 121 crossings) | route-2, flow of 577ae6a, `signoff run` | met |
+| static IR drop | 2% per rail | 1.74% (12.2 mV), at the bumps of `signoff/hqs.power.toml` | route-3, flow of 577ae6a, `signoff run` | met |
+| power | none set | 70.14 mW at TT on the bench's workload, 55.6 of it in the macros | route-3, flow of 577ae6a, `signoff run` | reported |
+| port-register skew | within the sign-off bar (58.8 ps at SS) | 66.0 ps, 75 of 1,354 port registers over, all under one clock gate; the ECO round's buffer gives 47.7 ps before routing | route-3, flow of 577ae6a, `signoff run`; ECO round of 61879ec | open |
+| slew | 0.32 ns | 0.369 ns (SS), 0.374 ns (FF) at 17 sinks of one net and one scan input | route-3, flow of 577ae6a, `signoff run` | open |
+| equivalence, crossings | pass | pass (synthesis against the final netlist; 121 crossings) | route-3, flow of 577ae6a, `signoff run` | met |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff function checks, dc4a3a4 | met |
 | coverage | 90% lines and branches | 99.24% lines, 99.05% branches | signoff function checks, dc4a3a4 | met |
-| DRC, LVS, antennas, routing | clean | antennas: the kit has no rules, and the router's check found none; 21,452 router violations after the first pass, 16 DRC rules broken in the windows drawn, 934 LVS shorts | route-2, flow of 577ae6a, `signoff run` | open: route not finished |
+| DRC, LVS, antennas, routing | clean | pass: 0 router violations, no judged DRC marker in the 103 windows of 512 that the deck drew (61,841 markers in 18 rules that stock blocks break too are not judged by sign-off), no LVS short or open (no device extraction: the kit has no LVS deck); antennas: the kit has no rules, and the router's check found none | route-3, flow of 577ae6a, `signoff run` | met |
 
 Runs and their records are in `runs/`.
 
@@ -61,7 +61,7 @@ Tools needed: the `signoff` command, OpenROAD-flow-scripts (`FLOW_HOME`) with th
 | `make model`, `make model-selftest` | the Murphi models of the ring protocol and of the pipeline |
 | `make sim` | the testbench runs outside sign-off |
 | `make xprop`, `make xprop-selftest` | Icarus four-state check of the synthesized netlist |
-| `make eco` | a repair round on the routed database against the sign-off run's parasitics, then the finish stages again |
+| `make eco` | a repair round on the routed database (port-register skew, slew, setup and hold, against its own extraction), the changed nets routed again, then the finish stages again; `ECO_DRY=1 make eco-round` stops before routing |
 | `make scan-sim`, `gates-sim`, `layout-report` | the own checks on the final netlist and layout: every chain flushed, BIST with a stuck bit in each macro and the grant to `dsp_valid` latency, utilization, SLVT share, port-register arrivals and clock slew; each has a `-selftest` |
 | `make power-sources` | rewrites `signoff/hqs.power.toml`, the bump points, from the floorplan |
 | `make signoff` | the whole flow, `signoff run signoff/hqs.toml`, then the own checks; `SIGNOFF_ARGS=--record` records the figures |
