@@ -153,6 +153,11 @@ The project's own checks in the same ``make signoff``, on the routed netlist: fo
 pass, all 16 chains flushed with 0 wrong bits, BIST 5,179 cycles with a stuck bit in each of the 20 macros
 flagged for that macro alone, and grant to ``dsp_valid`` in 3 cycles.
 
+The layout report of the same target: 53.53% utilization counting halos (goal 56%, reported), SLVT 7.82% of
+62,628 logic cells (limit 35%), port-register offsets as sign-off found them (66.0 ps at SS, 48.5 at TT, 38.8
+at FF), and no clock-path slew limit in the SDC, so clock slew is reported only (147 ps at most, shift, SS).
+The target ended with status 2 because the sign-off run failed; every own check passed.
+
 Open after this run
 -------------------
 

@@ -35,9 +35,9 @@ failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 3
 | grant to `dsp_valid` | at most 5 cycles | 3 on the routed netlist | `make gates-sim` on route-3, flow of 577ae6a | met |
 | cells | plan 50,000, ceiling 100,000 | 56,816 after synthesis, 62,699 placed at the end (taps and fill apart) | route-3, flow of 577ae6a, `signoff run` | met |
 | scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the routed netlist | `make scan-sim` on route-3, flow of 577ae6a | met |
-| utilization counting halos | 56% | 53.5% on the final layout (315.36 x 157.68 um die) | `make layout-report` on route-2, flow of 577ae6a | below the goal: the derived outline (outline-1) gives 55.1% |
-| outline | 2:1 at 56% counting halos | derived: 311.04 x 155.52 um die (core 306.72 x 153.36), 55.1% at global route with no overflow; route-2 still on a 315.36 x 157.68 um die | outline-1, flow of 82e4c58 | derived; global route only |
-| SLVT share | at most 35% of cells | 7.8% of 62,628 logic cells | `make layout-report` on route-2, flow of 577ae6a | met |
+| utilization counting halos | 56% | 53.5% on the final layout (315.36 x 157.68 um die) | `make layout-report` on route-3, flow of 577ae6a | below the goal: the derived outline (outline-1) gives 55.1% |
+| outline | 2:1 at 56% counting halos | derived: 311.04 x 155.52 um die (core 306.72 x 153.36), 55.1% at global route with no overflow; route-3 still on a 315.36 x 157.68 um die | outline-1, flow of 82e4c58 | derived; global route only |
+| SLVT share | at most 35% of cells | 7.8% of 62,628 logic cells | `make layout-report` on route-3, flow of 577ae6a | met |
 | static IR drop | 2% per rail | 1.74% (12.2 mV), at the bumps of `signoff/hqs.power.toml` | route-3, flow of 577ae6a, `signoff run` | met |
 | power | none set | 70.14 mW at TT on the bench's workload, 55.6 of it in the macros | route-3, flow of 577ae6a, `signoff run` | reported |
 | port-register skew | within the sign-off bar (58.8 ps at SS) | 66.0 ps, 75 of 1,354 port registers over, all under one clock gate; the ECO round's buffer gives 47.7 ps before routing | route-3, flow of 577ae6a, `signoff run`; ECO round of 61879ec | open |
