@@ -13,7 +13,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile \
 	HQS_FLOORPLAN=$(ROOT)/$(FLOW_FLOORPLAN) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(if $(FLOW_QUICK),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
-.PHONY: synth floorplan place cts route finish eco eco-spef eco-round flow-check ir-estimate bumps flow-image flow-image-final
+.PHONY: synth floorplan place cts route finish eco eco-spef eco-round eco-swap eco-swap-round flow-check ir-estimate bumps flow-image flow-image-final
 
 # MACRO VIEWS FOR THE FAST CORNER
 FLOW_MACROS = fakeram_256x64 fakeram7_256x34 fakeregfile_64x64
@@ -68,6 +68,15 @@ eco-round: eco-spef
 		HQS_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HQS_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 		HQS_ECO_SKEW_GUARD=$(ECO_SKEW_GUARD) HQS_ECO_DRY=$(ECO_DRY) \
 		RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+# Flavor swaps alone (flow/eco_swap.tcl): no wire moves, so no routing, and the extraction stays exact.
+eco-swap-round: eco-spef
+	$(FLOW_MAKE) HQS_ECO_SPEF=$(ECO_SPEF) HQS_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		HQS_ECO_SKEW_GUARD=$(ECO_SKEW_GUARD) RUN_SCRIPT=$(ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap run
+
+eco-swap: eco-swap-round
+	cp $(FLOW_RESULTS)/5_5_swap.odb $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) do-finish do-gds
 
 eco: eco-round
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb

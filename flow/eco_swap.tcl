@@ -1,0 +1,176 @@
+# ECO BY FLAVOR SWAP
+# A repair round on the routed, filled database that changes only cell flavors (threshold voltage). The kit's L, R
+# and SL cells of one size share one layout, so no wire moves and the extracted parasitics stay exact; the round
+# reads them (HQS_ECO_SPEF, from flow/eco_extract.tcl) at both corners. It repairs, in order:
+# - port-register skew: the clock buffers below each clock gate with early port registers go from L to R, level
+#   by level from the gate down, until the earliest port register is inside the window less the guard band;
+# - slew: the driver of each net over its slew limit goes to its SL flavor;
+# - setup: repair_timing with flavor swaps alone;
+# - hold: at the end it is only reported, since a hold repair needs new cells.
+# Any swap whose new master has another footprint is an error.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(HQS_ECO_SPEF)
+read_spef -corner fast $::env(HQS_ECO_SPEF)
+source $::env(HQS_FLOW)/eco_skew.tcl
+source $::env(HQS_FLOW)/eco_slew.tcl
+
+proc hqs_report {label} {
+    puts "eco-swap: $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The same cell in another flavor: the suffix _L, _R or _SL of ASAP7 cell names
+proc hqs_flavor {master flavor} {
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem old]} { return "" }
+    set name $stem$flavor
+    if {[[ord::get_db] findMaster $name] eq "NULL"} { return "" }
+    return $name
+}
+
+proc hqs_swap {inst_name master} {
+    set sta_inst [sta::find_instance $inst_name]
+    if {$sta_inst eq "NULL" || $sta_inst eq ""} { error "eco-swap: no instance $inst_name" }
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set old [$inst getMaster]
+    set new [[ord::get_db] findMaster $master]
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+        error "eco-swap: $master has another footprint than [$old getName]"
+    }
+    replace_cell $sta_inst $master
+}
+
+hqs_report "before the round"
+
+# PORT-REGISTER SKEW
+set period [get_property [get_clocks clk] period]
+set window [expr {0.05 * $period * 1e-12}]
+set guard [expr {$::env(HQS_ECO_SKEW_GUARD) * 1e-12}]
+set patterns {axi_* dsp_* cpl_*}
+lassign [hqs_port_skew_report clk $patterns $window] arrivals means ports
+set floor [expr {[dict get $means slow] - $window + $guard}]
+set gates {}
+dict for {pin at} $arrivals {
+    set inst_name [join [lrange [split $pin /] 0 end-1] /]
+    if {![dict exists $ports $inst_name] || [dict get $at slow] >= $floor} continue
+    set gate [hqs_clock_gate_of [get_pins $pin]]
+    if {$gate eq ""} {
+        puts "eco-swap: early port register $inst_name under no clock gate; not repaired"
+        continue
+    }
+    dict lappend gates [get_full_name [$gate instance]] $pin
+}
+dict for {gate pins} $gates {
+    # The clock buffers below the gate, by level
+    set levels {}
+    set frontier [list [get_pins -of_objects [sta::find_instance $gate] -filter "direction == output"]]
+    while {[llength $frontier]} {
+        set next {}
+        set level {}
+        foreach driver $frontier {
+            foreach sink [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+                set inst [$sink instance]
+                set cell [get_property $inst ref_name]
+                if {[string match BUF* $cell] || [string match INV* $cell]} {
+                    lappend level [get_full_name $inst]
+                    lappend next [get_pins -of_objects $inst -filter "direction == output"]
+                }
+            }
+        }
+        if {[llength $level]} { lappend levels [lsort -unique $level] }
+        set frontier $next
+    }
+    puts "eco-swap: clock gate $gate: [llength $pins] early port registers, [llength $levels] buffer levels"
+    foreach level $levels {
+        sta::worst_slack_cmd max
+        set earliest 1.0
+        foreach pin $pins {
+            set earliest [expr {min($earliest, [dict get [hqs_clock_arrival [get_pins $pin] clk] slow])}]
+        }
+        if {$earliest >= $floor} break
+        set swapped 0
+        foreach inst_name $level {
+            set master [get_property [sta::find_instance $inst_name] ref_name]
+            set slower [hqs_flavor $master R]
+            if {$slower ne "" && $slower ne $master && [string match *_L $master]} {
+                hqs_swap $inst_name $slower
+                incr swapped
+            }
+        }
+        puts "eco-swap: $swapped buffers of this level to R"
+    }
+}
+hqs_port_skew_report clk $patterns $window
+
+# SLEW
+set drivers {}
+foreach name [hqs_slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} { dict set drivers [get_full_name [$driver instance]] 1 }
+}
+foreach inst_name [dict keys $drivers] {
+    set master [get_property [sta::find_instance $inst_name] ref_name]
+    set faster [hqs_flavor $master SL]
+    if {$faster eq "" || $faster eq $master} {
+        puts "eco-swap: slew driver $inst_name ($master) has no faster flavor; not repaired"
+        continue
+    }
+    hqs_swap $inst_name $faster
+    puts "eco-swap: slew driver $inst_name $master -> $faster"
+}
+
+# SETUP
+# repair_timing's flavor swap stops this session in the global router's callback (no global route is loaded), so
+# the paths under the margin are read from report_checks, and every combinational cell on them that is not SL
+# yet goes to SL, 20 paths a round. Registers and clock-tree cells keep their flavor.
+proc hqs_setup_swaps {margin rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+        if {$wns >= $margin} break
+        sta::redirect_string_begin
+        report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $margin -digits 4
+        set text [sta::redirect_string_end]
+        set cells {}
+        foreach line [split $text "\n"] {
+            if {![regexp {^\s+[-0-9.]+\s+[-0-9.]+\s+[\^v]\s+(\S+)/([A-Za-z0-9]+)\s+\((\S+)\)} $line -> inst pin master]} continue
+            if {[string match clkbuf* $inst] || [string match clkload* $inst]} continue
+            if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} continue
+            set faster [hqs_flavor $master SL]
+            if {$faster ne "" && $faster ne $master} { dict set cells $inst $faster }
+        }
+        puts [format "eco-swap: setup round %d: worst %.2f ps, %d cells to SL" $round $wns [dict size $cells]]
+        if {![dict size $cells]} break
+        dict for {inst master} $cells { hqs_swap $inst $master }
+    }
+    puts [format "eco-swap: setup after the swaps: worst %.2f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+hqs_setup_swaps $::env(HQS_ECO_SETUP_MARGIN) 8
+
+# FOOTPRINTS
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} { error "eco-swap: new instance $name" }
+    set old [[ord::get_db] findMaster [dict get $before $name]]
+    if {$old ne [$inst getMaster]} {
+        incr changed
+        if {[$old getWidth] != [[$inst getMaster] getWidth]} { error "eco-swap: $name changed footprint" }
+    }
+}
+if {[llength [$block getInsts]] != [dict size $before]} { error "eco-swap: the instance count changed" }
+puts "eco-swap: $changed cells changed flavor, no cell added, removed or moved"
+
+hqs_report "after the round"
+orfs_write_db $::env(RESULTS_DIR)/5_5_swap.odb
