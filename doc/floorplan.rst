@@ -155,6 +155,14 @@ On the complete route (run route-3) the round computed the same kind of repairs 
 every tile of the block rather than the changed nets alone, and the round was stopped. Until the round routes
 only what it changed, its repairs are not in the layout.
 
+``make eco-swap`` (``flow/eco_swap.tcl``) is a round that changes cells' threshold-voltage flavor alone. The kit's
+L, R and SL cells of one size share one layout, so no wire moves and no routing follows. It moves the first
+buffer levels below a clock gate with early port registers from L to R until the earliest is inside the window
+less the guard band, the drivers of nets over the slew limit to SL, and the combinational cells of the paths
+under the setup margin to SL, 20 paths a round; it checks that no cell was added, removed or changed footprint.
+On route-3 (run eco-1) it took setup from -16.2 to +11.5 ps and port-register skew from 66.0 to 51.9 ps with
+100 cells, and the whole sign-off then left only the slew of one wire-bound net open.
+
 Pins
 ----
 

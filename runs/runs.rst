@@ -129,3 +129,13 @@ router's, and DRC is not run until a GDS exists.
      - 0 router violations; DRC and LVS pass
      - 62,699 cells, 8,482 um2 of cells
      - :doc:`route-3`
+   * - eco-1
+     - 72855b3, route of route-3, flavor swaps of 51cf933
+     - GDS and a whole sign-off run: SIGNOFF OPEN on electrical alone
+     - +11.5 (SS, func and bist, extracted)
+     - 0
+     - +6.0 ps at FF
+     - 0 at global route
+     - 0 router violations; DRC and LVS pass
+     - 62,699 cells, 100 of them with a new flavor
+     - :doc:`eco-1`

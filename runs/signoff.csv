@@ -7,11 +7,11 @@ hqs,core_area_um2,48372.9
 hqs,die_area_um2,49726
 hqs,excepted_endpoints,9460
 hqs,exceptions,14
-hqs,hold_slack_ns,0.005664
+hqs,hold_slack_ns,0.005982
 hqs,max_delays_ns,1.176
 hqs,period_ns,1.176
-hqs,power_mw,70.1377
-hqs,setup_slack_ns,-0.016151
+hqs,power_mw,70.1421
+hqs,setup_slack_ns,0.011503
 hqs,synth_cells,56816
 hqs,timed_endpoints,55031
 hqs,wire_length_um,691941
