@@ -90,7 +90,10 @@ group ended 1,478 s after its start; the record is in ``runs/signoff.csv``.
 
 The worst path of each mode and check is in :doc:`eco-1-paths`. The own checks of the same target on the final
 netlist pass: all 16 chains flushed, BIST 5,179 cycles with a stuck bit in each of the 20 macros flagged for
-that macro alone, grant to ``dsp_valid`` in 3 cycles, and the four-state check.
+that macro alone, grant to ``dsp_valid`` in 3 cycles, and the four-state check. The layout report: 53.53%
+utilization counting halos (goal 56%, reported), SLVT 7.97% of 62,628 logic cells (7.82% before the round;
+limit 35%), port-register offset 51.9 ps at SS. The target ended with status 2 because the sign-off verdict is
+not a pass.
 
 Open after this run
 -------------------

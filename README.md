@@ -34,9 +34,9 @@ failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 3
 | grant to `dsp_valid` | at most 5 cycles | 3 on the routed netlist | `make gates-sim` on eco-1, flow of 51cf933 | met |
 | cells | plan 50,000, ceiling 100,000 | 56,816 after synthesis, 62,699 placed at the end (taps and fill apart) | route-3, flow of 577ae6a, `signoff run` | met |
 | scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the routed netlist | `make scan-sim` on eco-1, flow of 51cf933 | met |
-| utilization counting halos | 56% | 53.5% on the final layout (315.36 x 157.68 um die) | `make layout-report` on route-3, flow of 577ae6a | below the goal: the derived outline (outline-1) gives 55.1% |
+| utilization counting halos | 56% | 53.5% on the final layout (315.36 x 157.68 um die) | `make layout-report` on eco-1, flow of 51cf933 | below the goal: the derived outline (outline-1) gives 55.1% |
 | outline | 2:1 at 56% counting halos | derived: 311.04 x 155.52 um die (core 306.72 x 153.36), 55.1% at global route with no overflow; route-3 still on a 315.36 x 157.68 um die | outline-1, flow of 82e4c58 | derived; global route only |
-| SLVT share | at most 35% of cells | 7.8% of 62,628 logic cells | `make layout-report` on route-3, flow of 577ae6a | met |
+| SLVT share | at most 35% of cells | 8.0% of 62,628 logic cells | `make layout-report` on eco-1, flow of 51cf933 | met |
 | static IR drop | 2% per rail | 1.74% (12.2 mV), at the bumps of `signoff/hqs.power.toml` | eco-1, flow of 51cf933, `signoff run` | met |
 | power | none set | 70.14 mW at TT on the bench's workload, 55.6 of it in the macros | eco-1, flow of 51cf933, `signoff run` | reported |
 | port-register skew | within the sign-off bar (58.8 ps at SS) | 51.9 ps, no port register over | eco-1, flow of 51cf933, `signoff run` | met |
