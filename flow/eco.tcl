@@ -7,19 +7,13 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(HQS_ECO_SPEF)
 read_spef -corner fast $::env(HQS_ECO_SPEF)
-puts "eco: before the round"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
+source $::env(HQS_FLOW)/eco_state.tcl
+hqs_eco_report "eco: before the round"
 
 # PLACEMENT STATE
 # Only new and resized cells may move: the others are locked around legalization.
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [hqs_instance_state]
 
 # REPAIR
 remove_fillers
@@ -83,10 +77,7 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
+hqs_eco_report "eco: after the repairs, before routing"
 if {[info exists ::env(HQS_ECO_DRY)] && $::env(HQS_ECO_DRY)} {
     puts "eco: HQS_ECO_DRY is set: the round stops before detailed routing and writes no database"
     exit

@@ -5,9 +5,9 @@
 # - port-register skew: the clock buffers below each clock gate with early port registers go from L to R, level
 #   by level from the gate down, until the earliest port register is inside the window less the guard band;
 # - slew: the driver of each net over its slew limit goes to its SL flavor;
-# - setup: repair_timing with flavor swaps alone;
+# - setup: the combinational cells of the paths under the setup margin go to SL, 20 paths a round;
 # - hold: at the end it is only reported, since a hold repair needs new cells.
-# Any swap whose new master has another footprint is an error.
+# Any swap whose new master has another footprint is an error, and so is any cell added, removed or moved.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -15,20 +15,10 @@ read_spef -corner slow $::env(HQS_ECO_SPEF)
 read_spef -corner fast $::env(HQS_ECO_SPEF)
 source $::env(HQS_FLOW)/eco_skew.tcl
 source $::env(HQS_FLOW)/eco_slew.tcl
-
-proc hqs_report {label} {
-    puts "eco-swap: $label"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_check_types -max_slew -max_capacitance -violators
-}
+source $::env(HQS_FLOW)/eco_state.tcl
 
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [hqs_instance_state]
 
 # The same cell in another flavor: the suffix _L, _R or _SL of ASAP7 cell names
 proc hqs_flavor {master flavor} {
@@ -50,7 +40,7 @@ proc hqs_swap {inst_name master} {
     replace_cell $sta_inst $master
 }
 
-hqs_report "before the round"
+hqs_eco_report "eco-swap: before the round"
 
 # PORT-REGISTER SKEW
 set period [get_property [get_clocks clk] period]
@@ -160,17 +150,18 @@ hqs_setup_swaps $::env(HQS_ECO_SETUP_MARGIN) 8
 
 # FOOTPRINTS
 set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
+dict for {name now} [hqs_instance_state] {
     if {![dict exists $before $name]} { error "eco-swap: new instance $name" }
-    set old [[ord::get_db] findMaster [dict get $before $name]]
-    if {$old ne [$inst getMaster]} {
+    lassign [dict get $before $name] master x y
+    if {[lrange $now 1 2] ne [list $x $y]} { error "eco-swap: $name moved" }
+    if {[lindex $now 0] ne $master} {
         incr changed
-        if {[$old getWidth] != [[$inst getMaster] getWidth]} { error "eco-swap: $name changed footprint" }
+        set old [[ord::get_db] findMaster $master]
+        if {[$old getWidth] != [[$block findInst $name] getMaster] getWidth]} { error "eco-swap: $name changed footprint" }
     }
 }
 if {[llength [$block getInsts]] != [dict size $before]} { error "eco-swap: the instance count changed" }
 puts "eco-swap: $changed cells changed flavor, no cell added, removed or moved"
 
-hqs_report "after the round"
+hqs_eco_report "eco-swap: after the round"
 orfs_write_db $::env(RESULTS_DIR)/5_5_swap.odb
