@@ -151,9 +151,15 @@ sinks, over the limit at FF, was split, and setup went from -15.2 to +10.5 ps wi
 267 nets to route again.
 
 On the complete route (run route-3) the round computed the same kind of repairs (one skew buffer, 7 buffers in
-4 slew nets, 92 resized cells, 18 hold buffers, 276 nets to route again), but the router's first pass redrew
-every tile of the block rather than the changed nets alone, and the round was stopped. Until the round routes
-only what it changed, its repairs are not in the layout.
+4 slew nets, 92 resized cells, 18 hold buffers, 276 nets to route again), but its router was stopped 18 minutes
+into the first of the three passes that visit every tile of the block, and its repairs are not in that layout.
+
+The router's schedule makes those three passes incremental on a routed database: they route only the nets
+without wires and leave the others in place, but each still visits every tile, about 45 minutes a pass on this
+block, and the later passes rip up nets only around markers. ``ECO_ROUTE=steps`` (``flow/eco_route.tcl``) runs
+the router a pass at a time: one incremental pass, then the router's own marker passes in order (its passes 3 to
+32 without those that rip up every net of a tile), until no marker is left (at most ``ECO_ROUTE_PASSES``). The
+round fails if a marker is left.
 
 ``make eco-swap`` (``flow/eco_swap.tcl``) is a round that changes cells' threshold-voltage flavor alone. The kit's
 L, R and SL cells of one size share one layout, so no wire moves and no routing follows. It moves the first

@@ -9,7 +9,9 @@
 # - hold: at the end it is only reported, since a hold repair needs new cells.
 # Any swap whose new master has another footprint is an error, and so is any cell added, removed or moved.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# It starts from the router's database, whose wires the parasitics were extracted from, so that the round gives
+# the same result each time it runs.
+load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(HQS_ECO_SPEF)
 read_spef -corner fast $::env(HQS_ECO_SPEF)

@@ -13,7 +13,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile \
 	HQS_FLOORPLAN=$(ROOT)/$(FLOW_FLOORPLAN) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(if $(FLOW_QUICK),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
-.PHONY: synth floorplan place cts route finish eco eco-spef eco-round eco-swap eco-swap-round flow-check ir-estimate bumps flow-image flow-image-final
+.PHONY: synth floorplan place cts route finish eco eco-spef eco-round eco-swap eco-swap-round eco-split eco-split-round flow-check ir-estimate bumps flow-image flow-image-final
 
 # MACRO VIEWS FOR THE FAST CORNER
 FLOW_MACROS = fakeram_256x64 fakeram7_256x34 fakeregfile_64x64
@@ -51,23 +51,34 @@ finish: floorplan
 
 # ECO ROUND
 # Extracts the routed database in a session of its own (flow/eco_extract.tcl), then repairs it against those
-# parasitics (flow/eco.tcl): port-register skew, slew and capacitance with a margin in percent, setup and hold
-# with margins in ps. It routes the changed nets and finishes again from the result. It always starts from the
-# routed, filled database. ECO_DRY=1 stops the round before detailed routing and writes nothing.
+# parasitics (flow/eco.tcl): port-register skew, slew and capacitance with a margin in percent, one buffer on each
+# net still over its slew limit, setup and hold with margins in ps. It routes the changed nets and finishes again
+# from the result. It starts from the routed, filled database. ECO_DRY=1 stops the round before detailed routing
+# and writes nothing.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 5
 ECO_SKEW_GUARD ?= 6
 ECO_DRY ?= 0
+# ECO_ROUTE=steps routes the changed nets one router pass at a time (flow/eco_route.tcl), with at most
+# ECO_ROUTE_PASSES passes around the markers after the incremental one.
+ECO_ROUTE ?=
+ECO_ROUTE_PASSES ?= 28
 ECO_SPEF = $(ROOT)/$(FLOW_WORK)/eco/routed.spef
+ECO_RUN = $(FLOW_MAKE) HQS_ECO_SPEF=$(ECO_SPEF) HQS_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	HQS_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HQS_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	HQS_ECO_SKEW_GUARD=$(ECO_SKEW_GUARD) HQS_ECO_DRY=$(ECO_DRY) HQS_ECO_ROUTE=$(ECO_ROUTE) \
+	HQS_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) RUN_SCRIPT=$(ROOT)/flow/eco.tcl
 eco-spef:
 	$(FLOW_MAKE) HQS_ECO_SPEF=$(ECO_SPEF) RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 
 eco-round: eco-spef
-	$(FLOW_MAKE) HQS_ECO_SPEF=$(ECO_SPEF) HQS_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-		HQS_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HQS_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-		HQS_ECO_SKEW_GUARD=$(ECO_SKEW_GUARD) HQS_ECO_DRY=$(ECO_DRY) \
-		RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ECO_RUN) HQS_ECO_INPUT=5_3_fillcell.odb HQS_ECO_STEPS="skew design split setup hold" \
+		HQS_ECO_OUTPUT=5_4_eco.odb RUN_LOG_NAME_STEM=5_4_eco run
+
+eco: eco-round
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) do-finish do-gds
 
 # Flavor swaps alone (flow/eco_swap.tcl): no wire moves, so no routing, and the extraction stays exact.
 eco-swap-round: eco-spef
@@ -78,8 +89,14 @@ eco-swap: eco-swap-round
 	cp $(FLOW_RESULTS)/5_5_swap.odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) do-finish do-gds
 
-eco: eco-round
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+# The release's ECO: the flavor swaps, then one buffer on each net that is still over its slew limit, with only
+# the changed nets routed again (flow/eco.tcl, step split), then the finish stages.
+eco-split-round: eco-swap-round
+	$(ECO_RUN) HQS_ECO_INPUT=5_5_swap.odb HQS_ECO_STEPS=split HQS_ECO_OUTPUT=5_6_split.odb \
+		HQS_ECO_ROUTE=steps RUN_LOG_NAME_STEM=5_6_split run
+
+eco-split: eco-split-round
+	cp $(FLOW_RESULTS)/5_6_split.odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) do-finish do-gds
 
 # CHECKS AND ESTIMATES
