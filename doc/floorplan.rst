@@ -159,7 +159,10 @@ without wires and leave the others in place, but each still visits every tile, a
 block, and the later passes rip up nets only around markers. ``ECO_ROUTE=steps`` (``flow/eco_route.tcl``) runs
 the router a pass at a time: one incremental pass, then the router's own marker passes in order (its passes 3 to
 32 without those that rip up every net of a tile), until no marker is left (at most ``ECO_ROUTE_PASSES``). The
-round fails if a marker is left.
+round fails if a marker is left. ``make eco-split`` runs the flavor swaps and then such a round with the split
+step alone. In run eco-2 it buffered net ``_025547_`` and routed in 2 h 20 min at 12 threads: the incremental
+pass reported 2,226 markers over the whole block, nearly all M1 and M2 spacing on wires that the first route
+had left clean (cause not found), and five marker passes cleared them.
 
 ``make eco-swap`` (``flow/eco_swap.tcl``) is a round that changes cells' threshold-voltage flavor alone. The kit's
 L, R and SL cells of one size share one layout, so no wire moves and no routing follows. It moves the first

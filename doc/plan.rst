@@ -943,5 +943,7 @@ route-2) found no reason for an RTL change: its 15 ps setup miss, on the quota l
 of an unfinished route where global route had met setup, and its other misses come from that route and the
 clock tree. The complete route (run route-3) kept the same 16 ps miss on the same path, which the ECO round's
 resizing covers before routing (+11.7 ps at the flow's extraction, which matched sign-off's to 0.01 ps on this
-layout), so it too calls for no RTL change. The figures above this section are the plan's estimates, and the measured ones are in the run
-records.
+layout), so it too calls for no RTL change. Flavor swaps on that route closed setup (+11.5 ps, run eco-1), and a
+buffer on the one wire-bound net over its slew limit, with only its nets routed again, took the block to SIGNOFF
+PASS in all three modes (run eco-2), all without an RTL change. The figures above this section are the plan's
+estimates, and the measured ones are in the run records.

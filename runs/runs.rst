@@ -139,3 +139,13 @@ router's, and DRC is not run until a GDS exists.
      - 0 router violations; DRC and LVS pass
      - 62,699 cells, 100 of them with a new flavor
      - :doc:`eco-1`
+   * - eco-2
+     - 72855b3, route of route-3, flavor swaps of 51cf933, buffer and stepped route of 63c19ee
+     - GDS and a whole sign-off run: SIGNOFF PASS
+     - +11.4 (SS, func, extracted)
+     - 0
+     - +6.6 ps at FF
+     - 0 at global route
+     - 0 router violations; DRC and LVS pass
+     - 62,700 cells, 8,482 um2 of cells
+     - :doc:`eco-2`
