@@ -123,10 +123,11 @@ Weak points left
 
 - The worst slew at SS is 1.1 ps under the limit, at a scan input fed by the chain's previous flop: any change
   near it needs the figure read again.
-- The DRC deck draws 103 of the die's 512 windows, tiles of about 11 um. Neither the sign-off run's draw nor a
-  second one (``signoff run --only drc --seed 7``: PASS, 0 judged markers, 59,803 markers in 16 stock rules)
-  holds the tile of the new buffer, (48.7, 9.3) to (59.7, 20.3); the second holds the tile above it, with part of
-  the buffered net's sinks. The router's own check reads the whole block and found no violation.
+- The DRC deck draws 103 of the die's 512 windows, tiles of about 11 um. Three more draws were run on the same
+  GDS, each with its own folder (``signoff run --only drc --seed N``, N = 7, 11 and 13): all PASS with no judged
+  marker (59,803, 61,454 and 62,319 markers in the stock rules, not judged). None of the four draws holds the
+  tile of the new buffer, (48.7, 9.3) to (59.7, 20.3). The draw of seed 7 holds the tile above it, with some
+  of the buffered net's sinks. The router's own check covers the whole block and found no violation.
 - The route of the changed nets ends with an error when markers are left; that branch has not been seen to run.
 - ``make eco-split`` was run from its ECO step on: the swap round's database that it read came from the swap
   round run on eco-1's own database. The swap round now starts from the router's database, as eco-1's did; that
