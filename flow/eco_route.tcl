@@ -1,10 +1,10 @@
 # DETAILED ROUTING OF AN ECO'S CHANGED NETS
 # The router's own schedule starts with three passes that visit every tile of the block; on a routed database
-# they run in its incremental mode, which routes only the nets without wires, and a pass over this block takes
-# about an hour. This runs the router one pass at a time instead: one incremental pass, then only the passes that
-# rip up nets around the markers left (ripup mode DRC or NEARDRC, the settings of the router's passes 3 to 64 in
-# order, without its passes that rip up every net of a tile). It stops when no marker is left or after max_passes
-# of those passes.
+# they run in its incremental mode, which routes only the nets without wires, and a pass over this block took
+# 45 minutes (run eco-2). This runs the router one pass at a time instead: one incremental pass, then only the
+# passes that rip up nets around the markers left (ripup mode DRC or NEARDRC, the settings of the router's passes
+# 3 to 32 in order, without its passes 17 and 25 that rip up every net of a tile). It stops when no marker is left
+# or after max_passes of those passes (28 at most, the length of the list).
 #
 # The pass settings are size, offset, maze end iteration, DRC cost, marker cost, fixed shape cost, marker decay,
 # ripup mode (0 DRC, 2 NEARDRC, 3 incremental) and follow-guide, with the router's shape cost of 8 and marker
