@@ -1,5 +1,7 @@
 ROOT := $(CURDIR)
-THREADS ?= 8
+# One thread count for every stage of the release chain, so that its runs repeat: 12 of the 15 cores, and the
+# detailed router's peak of about 37 GB at 12 threads (run eco-2) within the 48 GB.
+THREADS = 12
 
 .PHONY: all ci function-check early-check xprop xprop-selftest signoff
 
@@ -39,7 +41,7 @@ xprop-selftest: synth
 # report, which reads the run's extracted parasitics. Every check runs even when an earlier one fails, and the
 # target fails if any did.
 SIGNOFF_ARGS ?=
-signoff: finish
+signoff: layout
 	mkdir -p build/netsim
 	status=0; \
 	$(MAKE) -k -j3 xprop scan-sim gates-sim > build/netsim/checks.log 2>&1 & sims=$$!; \

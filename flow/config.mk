@@ -55,8 +55,11 @@ export TIE_SEPARATION = 5
 
 # PLACEMENT
 # At 0.60, the control logic formed one region of 0.5 to 0.8 local density after the tree and repair, while the
-# cells take 30% of the free core (route-1). 0.45 spreads it over a third more area.
-export PLACE_DENSITY = 0.45
+# cells take 30% of the free core (route-1). At 0.45 (route-3) the 20 um squares of the control logic west of the
+# store that held most first-pass router violations still had 0.40 to 0.52 cell density and 12 to 14 signal pins
+# per um2, against a median of 0.18 and 5 over the whole free core. 0.38 spreads that region over about a fifth
+# more area, still above the 0.29 that the cells take of the free core on average.
+export PLACE_DENSITY = 0.38
 # One empty site each side of every cell from detailed placement on: most of route-1's first-pass violations
 # were M2 end-of-line and short errors between neighbouring cells' pin accesses.
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
@@ -68,7 +71,13 @@ export PRE_CTS_TCL = $(HQS_FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HQS_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# Setup read 16 ps worse on the extracted route than at global route (route-3), so repair at the tree and at
+# global route aims 15 ps above the limit, and detailed routing starts with that margin.
+export SETUP_SLACK_MARGIN = 15
+# Slew and capacitance repair (floorplan, placement, global route) aim 10% under the limits. One inverter that
+# drove 30 sinks over 60 um met the limit at global route and missed it by 15% once routed (route-3).
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(HQS_FLOW)/grt_layers.tcl

@@ -3,7 +3,9 @@ FLOW_WORK ?= build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hqs/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/hqs/base
 FLOW_FLOORPLAN = $(FLOW_WORK)/floorplan
-FLOW_CORE ?=
+# The frozen outline: a 306.72 x 153.36 um core in a 311.04 x 155.52 um die, 2:1, derived at RTL freeze (plan,
+# section Status). FLOW_CORE= (empty) derives an outline from the synthesized cell area instead.
+FLOW_CORE ?= 306.72 153.36
 FLOW_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 FLOW_QUICK ?=
 # The platform overwrites DONT_USE_CELLS in its own config, so it is given here. DFFHQx4 has no scan twin.
@@ -13,7 +15,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile \
 	HQS_FLOORPLAN=$(ROOT)/$(FLOW_FLOORPLAN) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(if $(FLOW_QUICK),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
-.PHONY: synth floorplan place cts route finish eco eco-spef eco-round eco-swap eco-swap-round eco-split eco-split-round flow-check ir-estimate bumps flow-image flow-image-final
+.PHONY: synth floorplan place cts route finish layout eco eco-spef eco-round eco-swap eco-swap-round eco-split eco-split-round flow-check ir-estimate bumps flow-image flow-image-final
 
 # MACRO VIEWS FOR THE FAST CORNER
 FLOW_MACROS = fakeram_256x64 fakeram7_256x34 fakeregfile_64x64
@@ -47,6 +49,18 @@ route: floorplan
 	$(FLOW_MAKE) route
 
 finish: floorplan
+	$(FLOW_MAKE) finish
+
+# RELEASE LAYOUT
+# The signed-off layout from committed files alone: the flow through detailed route and filler, the flavor-swap
+# round on the routed database (flow/eco_swap.tcl: no cell moves and no wire, so the router's wiring stands), then
+# the finish stages from its result. The round runs again whenever the router's database is newer than its output.
+FLOW_FILLED = $(FLOW_RESULTS)/5_3_fillcell.odb
+FLOW_SWAPPED = $(FLOW_RESULTS)/5_5_swap.odb
+layout: floorplan
+	$(FLOW_MAKE) $(FLOW_FILLED) $(FLOW_RESULTS)/5_route.sdc
+	if [ ! $(FLOW_SWAPPED) -nt $(FLOW_FILLED) ]; then \
+		$(MAKE) eco-swap-round && cp $(FLOW_SWAPPED) $(FLOW_RESULTS)/5_route.odb; fi
 	$(FLOW_MAKE) finish
 
 # ECO ROUND

@@ -65,3 +65,9 @@ min = 425.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 49999
+
+# OUTLINE
+# Fixed at RTL freeze: a 2:1 die of 311.04 x 155.52 um, 56% utilization counting halos on the frozen cell area.
+[[goal]]
+figure = "die_area_um2"
+max = 48373.0
