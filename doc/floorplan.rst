@@ -50,8 +50,10 @@ For the synthesis at ``NUM_QUEUES`` = 64 (run ``place-1``) the cells are 8,028 u
 are planned at (8,028 + 704) x 1.2 = 10,454 um2. The core is (17,231 + 10,454) / 0.56 = 49,438 um2, which is
 157.2 by 314.4 um. Rows, sites and the M4 and M5 tracks all fall on a 2.16 um grid, so the core is rounded up
 to 157.68 by 315.36 um (55.7%). The die adds 2.16 um on the east and west and 1.08 um on the north and south,
-which keeps it 2:1 at 319.68 by 159.84 um. The specification fixes the outline at RTL freeze. ``FLOW_CORE``
-then holds it in ``mk/flow.mk``, and the CI check compares the placed cells against it.
+which keeps it 2:1 at 319.68 by 159.84 um. The specification fixes the outline at RTL freeze: from the cell area
+of the frozen RTL after repair, a 306.72 x 153.36 um core in a 311.04 x 155.52 um die (plan, section Status).
+``FLOW_CORE`` holds that core in ``mk/flow.mk`` as the flow's default, so that no later synthesis moves it, and
+the CI check holds the die and core to it and compares the placed cells against it.
 
 Store
 -----
@@ -359,10 +361,12 @@ Flow and checks
 The flow is OpenROAD-flow-scripts on the asap7 platform, configured in ``flow/config.mk`` with hooks in
 ``flow/``, and driven from ``mk/flow.mk``. ``make synth``, ``floorplan``, ``place`` (through global placement
 with the chains stitched), ``cts``, ``route`` and ``finish`` each rerun only the stages whose inputs changed,
-under ``build/flow/`` on 8 threads. Synthesis runs at the slow corner, and timing repair at the slow and fast
+under ``build/flow/`` on the 12 threads that the Makefile pins. ``make layout`` is the release chain: the flow
+through detailed route and filler, the flavor-swap round on the routed database, then the finish stages. Synthesis runs at the slow corner, and timing repair at the slow and fast
 corners with the macros' views in both.
 
-``make flow-check`` holds the placed database to this floorplan: the die and core at 2:1, utilization counting
+``make flow-check`` holds the placed database to this floorplan: the die and core at 2:1 and equal to the frozen
+outline (a 311.04 x 155.52 um die, the core 2.16 um in from its sides and 1.08 um from its top and bottom), utilization counting
 halos at 56% within 2 points (the cells grown by the 20% allowance), macros inside the core and at least two
 halos apart with no row under a halo, the store's order and place, each macro's orientation against
 ``flow/macro_orientation.csv``, each port on its edge and on M4 or M5, the 16 chains traced from ``scan_in`` to

@@ -648,6 +648,62 @@ register group, and the macros and their registers see one latency. The 22 macro
 an ICGx1 gives the 25 fF clock pin 400 ps of slew. Every register group of eight or more bits has a clock gate
 (the kit's ICG). The ``pclk`` tree serves only the APB slave and its side of the crossing.
 
+Strap pitch
+~~~~~~~~~~~
+
+Each strap layer's pitch is set by two costs: the drop that a wider pitch adds, and the routing that each strap
+blocks. The M1 and M2 rails follow the rows. Every M5 strap takes the rails of its net up through a V2, M3, V3,
+M4 and V4 stack at every second row, so over the cells each M5 strap leaves a column of M3 and M4 pads every
+0.54 um. M6 and the layers above reach the rails only through M5, so they add no pads on the pin layers.
+
+The router's markers after route-3's second pass show that cost: 481 of its 3,132 markers were on M3 against a
+supply shape, 415 of them metal spacing, and M3 carries supply shapes only in those stacks (run pdn-1). The M8
+and M9 widths were set before by the store's current (above).
+
+The drop was estimated on the frozen outline's floorplan for five grids, with ``make ir-estimate``: the macros
+at the plan's powers and the cells' estimate spread over the taps, fed at the bumps of ``make power-sources``.
+The estimate read 1.29% on VSS for route-3's grid, where the sign-off analysis of the routed block (run eco-2)
+read 1.74%, so a grid is kept only if its estimate stays near route-3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid (pdn-1)
+     - VDD
+     - VSS
+     - worst macro, VSS
+     - worst cell, VSS
+   * - M5 and M6 at 5.4 um (route-3, the platform's own pitches)
+     - 0.70%
+     - 1.29%
+     - 9.03 mV
+     - 6.66 mV
+   * - M5 and M6 at 10.8 um
+     - 2.24%
+     - 2.20%
+     - 15.39 mV
+     - 8.75 mV
+   * - both at 10.8 um, each macro with its own M5 straps at 5.4 um
+     - 1.71%
+     - 1.66%
+     - 11.62 mV
+     - 9.10 mV
+   * - M5 at 10.8 um, M6 at 5.4 um
+     - 1.42%
+     - 1.75%
+     - 12.27 mV
+     - 7.13 mV
+   * - M5 at 10.8 um, M6 at 5.4 um, each macro with its own M5 straps at 5.4 um (chosen)
+     - 1.10%
+     - 1.29%
+     - 9.06 mV
+     - 7.18 mV
+
+The worst drop is at the macros on the west edge in every grid, and the macros draw most of the current, so
+they keep M5 straps at 5.4 um over themselves, where no cell pin lies below. M6 stays at 5.4 um, which costs no
+pin-layer pads. Over the cells M5 goes to 10.8 um, which halves the stacks; the worst cell drop rises by 0.5 mV
+and the VSS estimate stays at route-3's 1.29%. M7, M8 and M9 stay at 10.8 um.
+
 Sizes and margins
 -----------------
 

@@ -17,6 +17,10 @@ UTILIZATION_TOLERANCE = 2.0
 REPAIR_ALLOWANCE = 0.20    # growth from the placed scan netlist to the routed one, as in floorplan.py
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.005
+# The frozen outline (plan, section Status), x0 y0 x1 y1 in um
+FROZEN_DIE = (0.0, 0.0, 311.04, 155.52)
+FROZEN_CORE = (2.16, 1.08, 308.88, 154.44)
+OUTLINE_TOLERANCE = 0.001
 HALO = 2.0
 STORE_SHARE = 0.62
 CHAINS = 16
@@ -69,6 +73,10 @@ def check_outline(report, block, macros):
     die_w, die_h = die[2] - die[0], die[3] - die[1]
     report.check("aspect/core", abs(core_w / core_h - ASPECT) <= ASPECT * ASPECT_TOLERANCE, f"{core_w:.3f} x {core_h:.3f} um")
     report.check("aspect/die", abs(die_w / die_h - ASPECT) <= ASPECT * ASPECT_TOLERANCE, f"{die_w:.3f} x {die_h:.3f} um")
+    for name, box, frozen in (("outline/die", die, FROZEN_DIE), ("outline/core", core, FROZEN_CORE)):
+        same = all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(box, frozen))
+        report.check(name, same, f"({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) um, frozen "
+                                 f"({frozen[0]:.3f}, {frozen[1]:.3f}) to ({frozen[2]:.3f}, {frozen[3]:.3f})")
 
     halo_area = sum((b[2] - b[0] + 2 * HALO) * (b[3] - b[1] + 2 * HALO) for _, _, b in macros)
     cells = 0.0
