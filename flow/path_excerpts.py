@@ -1,7 +1,8 @@
 """Excerpts of a sign-off run's worst timing paths, one per mode and check, as reStructuredText.
 
-Reads OUT/timing/MODE/CORNER/{setup,hold}.rpt of a `signoff run` and keeps, for the worst path of each report,
-its start, end, group, arrival, required time and slack. A report that is missing or holds no path is an error.
+Reads OUT/timing/MODE/CORNER/{setup,hold}.rpt of a `signoff run` and keeps the worst path of each report whole,
+cell by cell from the clock source through the launch register and the data path to the endpoint, with the
+capture clock's path, the required time and the slack. A report that is missing or holds no path is an error.
 
     python3 flow/path_excerpts.py build/signoff/hqs RUN > runs/RUN-paths.rst
 """
@@ -24,8 +25,8 @@ def main():
     title = f"Worst paths of the sign-off run on {run}, one per mode and check"
     lines = [title, "=" * len(title), "",
              f"Written by ``flow/path_excerpts.py`` from the sign-off run's timing reports (timing/MODE/CORNER/setup.rpt",
-             "and hold.rpt), cut to the start, the end and the slack of each worst path. Setup is read at SS, hold at FF",
-             "and SS, with extracted parasitics.", ""]
+             "and hold.rpt): each worst path whole, clock and data, cell by cell. Times are in ns, capacitance in fF.",
+             "Setup is read at SS, hold at FF and SS, with extracted parasitics.", ""]
     for mode in MODES:
         for corner, kind in CHECKS:
             name = f"{out}/timing/{mode}/{corner}/{kind}.rpt"
@@ -36,9 +37,9 @@ def main():
             head = f"{mode} {corner} {kind}: worst {slack * 1000:.1f} ps"
             keep = []
             for line in block.split("\n"):
-                if (line.startswith(("Startpoint", "Endpoint", "Path Group", "Path Type")) or "slack (" in line
-                        or "data arrival time" in line or "data required time" in line) and line not in keep:
-                    keep.append(line)
+                keep.append(line.rstrip())
+                if "slack (" in line:
+                    break
             lines += [head, "-" * len(head), "", ".. code-block:: text", ""] + ["   " + l for l in keep] + [""]
     print("\n".join(lines))
 

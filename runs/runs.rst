@@ -149,3 +149,13 @@ router's, and DRC is not run until a GDS exists.
      - 0 router violations; DRC and LVS pass
      - 62,700 cells, 8,482 um2 of cells
      - :doc:`eco-2`
+   * - pdn-1
+     - route-3's synthesis on the frozen outline, five grids; route-3's markers; flow of 8b329a6
+     - floorplan and drop estimate; readings only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`pdn-1`
