@@ -159,7 +159,7 @@ dict for {name now} [hqs_instance_state] {
     if {[lindex $now 0] ne $master} {
         incr changed
         set old [[ord::get_db] findMaster $master]
-        if {[$old getWidth] != [[$block findInst $name] getMaster] getWidth]} { error "eco-swap: $name changed footprint" }
+        if {[$old getWidth] != [[[$block findInst $name] getMaster] getWidth]} { error "eco-swap: $name changed footprint" }
     }
 }
 if {[llength [$block getInsts]] != [dict size $before]} { error "eco-swap: the instance count changed" }
