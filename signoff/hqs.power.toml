@@ -130,11 +130,9 @@ sources.VSS = [
     ["M9", 57.160, 144.000],
     ["M9", 57.160, 148.000],
     ["M9", 57.160, 152.000],
-    ["M9", 57.160, 156.000],
     ["M9", 46.360, 144.000],
     ["M9", 46.360, 148.000],
     ["M9", 46.360, 152.000],
-    ["M9", 46.360, 156.000],
     ["M9", 100.360, 44.000],
     ["M9", 100.360, 48.000],
     ["M9", 100.360, 52.000],
@@ -146,7 +144,6 @@ sources.VSS = [
     ["M9", 100.360, 144.000],
     ["M9", 100.360, 148.000],
     ["M9", 100.360, 152.000],
-    ["M9", 100.360, 156.000],
     ["M9", 154.360, 44.000],
     ["M9", 154.360, 48.000],
     ["M9", 154.360, 52.000],
@@ -166,11 +163,9 @@ sources.VSS = [
     ["M9", 154.360, 144.000],
     ["M9", 154.360, 148.000],
     ["M9", 154.360, 152.000],
-    ["M9", 154.360, 156.000],
     ["M9", 143.560, 144.000],
     ["M9", 143.560, 148.000],
     ["M9", 143.560, 152.000],
-    ["M9", 143.560, 156.000],
     ["M9", 197.560, 44.000],
     ["M9", 197.560, 48.000],
     ["M9", 197.560, 52.000],
@@ -182,7 +177,6 @@ sources.VSS = [
     ["M9", 197.560, 144.000],
     ["M9", 197.560, 148.000],
     ["M9", 197.560, 152.000],
-    ["M9", 197.560, 156.000],
     ["M9", 251.560, 44.000],
     ["M9", 251.560, 48.000],
     ["M9", 251.560, 52.000],
@@ -194,29 +188,15 @@ sources.VSS = [
     ["M9", 251.560, 144.000],
     ["M9", 251.560, 148.000],
     ["M9", 251.560, 152.000],
-    ["M9", 251.560, 156.000],
-    ["M9", 305.560, 44.000],
-    ["M9", 305.560, 48.000],
-    ["M9", 305.560, 52.000],
-    ["M9", 305.560, 56.000],
     ["M9", 294.760, 44.000],
     ["M9", 294.760, 48.000],
     ["M9", 294.760, 52.000],
     ["M9", 294.760, 56.000],
-    ["M9", 305.560, 94.000],
-    ["M9", 305.560, 98.000],
-    ["M9", 305.560, 102.000],
-    ["M9", 305.560, 106.000],
     ["M9", 294.760, 94.000],
     ["M9", 294.760, 98.000],
     ["M9", 294.760, 102.000],
     ["M9", 294.760, 106.000],
-    ["M9", 305.560, 144.000],
-    ["M9", 305.560, 148.000],
-    ["M9", 305.560, 152.000],
-    ["M9", 305.560, 156.000],
     ["M9", 294.760, 144.000],
     ["M9", 294.760, 148.000],
     ["M9", 294.760, 152.000],
-    ["M9", 294.760, 156.000],
 ]
