@@ -1001,5 +1001,11 @@ clock tree. The complete route (run route-3) kept the same 16 ps miss on the sam
 resizing covers before routing (+11.7 ps at the flow's extraction, which matched sign-off's to 0.01 ps on this
 layout), so it too calls for no RTL change. Flavor swaps on that route closed setup (+11.5 ps, run eco-1), and a
 buffer on the one wire-bound net over its slew limit, with only its nets routed again, took the block to SIGNOFF
-PASS in all three modes (run eco-2), all without an RTL change. The figures above this section are the plan's
-estimates, and the measured ones are in the run records.
+PASS in all three modes (run eco-2), all without an RTL change.
+
+The outline is now frozen in the flow: the 306.72 x 153.36 um core in the 311.04 x 155.52 um die is the flow's
+default, no longer derived again from each synthesis, and the floorplan check holds the die and the core to it.
+The release is one ``make signoff`` from a clean checkout on that outline, with the strap pitch of section Strap
+pitch, placement at a density of 0.38, margins on slew, capacitance and setup before routing, and the flavor-swap
+round as its only post-route ECO (run rel-1). The figures above this section are the plan's estimates, and the
+measured ones are in the run records.

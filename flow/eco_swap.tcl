@@ -5,6 +5,7 @@
 # - port-register skew: the clock buffers below each clock gate with early port registers go from L to R, level
 #   by level from the gate down, until the earliest port register is inside the window less the guard band;
 # - slew: the driver of each net over its slew limit goes to its SL flavor;
+# - clock-pin slew: the driver of each register clock pin over a threshold goes to its SL flavor;
 # - setup: the combinational cells of the paths under the setup margin go to SL, 20 paths a round;
 # - hold: at the end it is only reported, since a hold repair needs new cells.
 # Any swap whose new master has another footprint is an error, and so is any cell added, removed or moved.
@@ -121,6 +122,42 @@ foreach inst_name [dict keys $drivers] {
     }
     hqs_swap $inst_name $faster
     puts "eco-swap: slew driver $inst_name $master -> $faster"
+}
+
+# CLOCK-PIN SLEW
+# The driver of each register or clock-gate clock pin whose slew at the slow corner is over HQS_ECO_CLOCK_SLEW ps
+# goes to its SL flavor. Sign-off judges clock-pin slew at TT against 60 ps, which this session has no corner for:
+# rel-1's one miss read 64.4 ps there and 81.3 ps here (0.79 of it), so 68 ps here stands for about 54 ps at TT.
+# A pin still over the threshold after the swap is reported; it needs a buffer, which this round cannot add.
+proc hqs_clock_slew_pins {threshold} {
+    set over {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $threshold} { lappend over [list [get_full_name $pin] $slew] }
+    }
+    return $over
+}
+set clock_slew $::env(HQS_ECO_CLOCK_SLEW)
+set drivers {}
+foreach item [hqs_clock_slew_pins $clock_slew] {
+    lassign $item name slew
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+    puts [format "eco-swap: clock pin %s at %.1f ps, driven by %s" $name $slew [get_full_name $driver]]
+    if {[llength $driver] == 1} { dict set drivers [get_full_name [$driver instance]] 1 }
+}
+foreach inst_name [dict keys $drivers] {
+    set master [get_property [sta::find_instance $inst_name] ref_name]
+    set faster [hqs_flavor $master SL]
+    if {$faster eq "" || $faster eq $master} {
+        puts "eco-swap: clock driver $inst_name ($master) has no faster flavor; not repaired"
+        continue
+    }
+    hqs_swap $inst_name $faster
+    puts "eco-swap: clock driver $inst_name $master -> $faster"
+}
+foreach item [hqs_clock_slew_pins $clock_slew] {
+    puts [format "eco-swap: clock pin %s still at %.1f ps, over %s ps; not repaired" {*}$item $clock_slew]
 }
 
 # SETUP

@@ -54,12 +54,14 @@ finish: floorplan
 # RELEASE LAYOUT
 # The signed-off layout from committed files alone: the flow through detailed route and filler, the flavor-swap
 # round on the routed database (flow/eco_swap.tcl: no cell moves and no wire, so the router's wiring stands), then
-# the finish stages from its result. The round runs again whenever the router's database is newer than its output.
+# the finish stages from its result. The round runs again whenever the router's database or one of its scripts is
+# newer than its output.
 FLOW_FILLED = $(FLOW_RESULTS)/5_3_fillcell.odb
 FLOW_SWAPPED = $(FLOW_RESULTS)/5_5_swap.odb
+FLOW_SWAP_SCRIPTS = flow/eco_swap.tcl flow/eco_skew.tcl flow/eco_slew.tcl flow/eco_state.tcl flow/eco_extract.tcl
 layout: floorplan
 	$(FLOW_MAKE) $(FLOW_FILLED) $(FLOW_RESULTS)/5_route.sdc
-	if [ ! $(FLOW_SWAPPED) -nt $(FLOW_FILLED) ]; then \
+	if [ ! -f $(FLOW_SWAPPED) ] || [ -n "$$(find $(FLOW_FILLED) $(FLOW_SWAP_SCRIPTS) -newer $(FLOW_SWAPPED))" ]; then \
 		$(MAKE) eco-swap-round && cp $(FLOW_SWAPPED) $(FLOW_RESULTS)/5_route.odb; fi
 	$(FLOW_MAKE) finish
 
@@ -73,6 +75,8 @@ ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 5
 ECO_SKEW_GUARD ?= 6
+# Clock-pin slew threshold of the swap round at the slow corner, in ps (flow/eco_swap.tcl)
+ECO_CLOCK_SLEW ?= 68
 ECO_DRY ?= 0
 # ECO_ROUTE=steps routes the changed nets one router pass at a time (flow/eco_route.tcl), with at most
 # ECO_ROUTE_PASSES passes around the markers after the incremental one.
@@ -97,7 +101,8 @@ eco: eco-round
 # Flavor swaps alone (flow/eco_swap.tcl): no wire moves, so no routing, and the extraction stays exact.
 eco-swap-round: eco-spef
 	$(FLOW_MAKE) HQS_ECO_SPEF=$(ECO_SPEF) HQS_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-		HQS_ECO_SKEW_GUARD=$(ECO_SKEW_GUARD) RUN_SCRIPT=$(ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap run
+		HQS_ECO_SKEW_GUARD=$(ECO_SKEW_GUARD) HQS_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+		RUN_SCRIPT=$(ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap run
 
 eco-swap: eco-swap-round
 	cp $(FLOW_RESULTS)/5_5_swap.odb $(FLOW_RESULTS)/5_route.odb

@@ -56,16 +56,17 @@ Tools needed: the `signoff` command, OpenROAD-flow-scripts (`FLOW_HOME`) with th
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants, beside the flow through a quick global placement (no timing or routability modes, in `build/ci`), `signoff run --early` on it, the floorplan and scan check and the four-state check |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, each restarting from the stage that changed (`THREADS`, default 8) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, each restarting from the stage that changed, on the frozen outline and on the 12 threads that the Makefile pins (`THREADS`) |
+| `make layout` | the release layout: the flow through detailed route and filler, the flavor-swap round on the routed database (no cell moves, no wire), then filler, the final report and the GDS |
 | `make model`, `make model-selftest` | the Murphi models of the ring protocol and of the pipeline |
 | `make sim` | the testbench runs outside sign-off |
 | `make xprop`, `make xprop-selftest` | Icarus four-state check of the synthesized netlist |
 | `make eco-swap` | flavor swaps alone on the routed database (port-register skew, slew drivers, setup), no wire moved, then the finish stages again |
 | `make eco` | a repair round on the routed database (port-register skew, slew, setup and hold, against its own extraction), the changed nets routed again, then the finish stages again; `ECO_DRY=1 make eco-round` stops before routing; `ECO_ROUTE=steps` routes one router pass at a time |
-| `make eco-split` | the release's ECO: the flavor swaps, then a buffer on each net still over its slew limit, only the changed nets routed again (one incremental router pass, then marker passes), then the finish stages; run eco-2 |
+| `make eco-split` | the flavor swaps, then a buffer on each net still over its slew limit, only the changed nets routed again (one incremental router pass, then marker passes), then the finish stages; run eco-2, not in the release chain |
 | `make scan-sim`, `gates-sim`, `layout-report` | the own checks on the final netlist and layout: every chain flushed, BIST with a stuck bit in each macro and the grant to `dsp_valid` latency, utilization, SLVT share, port-register arrivals and clock slew; each has a `-selftest` |
 | `make power-sources` | rewrites `signoff/hqs.power.toml`, the bump points, from the floorplan |
-| `make signoff` | the whole flow, `signoff run signoff/hqs.toml`, then the own checks; `SIGNOFF_ARGS=--record` records the figures. The signed-off layout is `make route`, `make eco-split`, then `make signoff` (run eco-2): `make signoff` alone signs off the route without the ECO rounds |
+| `make signoff` | the release: `make layout`, then `signoff run signoff/hqs.toml` and the own checks; `SIGNOFF_ARGS=--record` records the figures. From a clean checkout it is the one command that makes every layout figure below |
 
 ## Documents
 
