@@ -164,7 +164,9 @@ the router a pass at a time: one incremental pass, then the router's own marker 
 round fails if a marker is left. ``make eco-split`` runs the flavor swaps and then such a round with the split
 step alone. In run eco-2 it buffered net ``_025547_`` and routed in 2 h 20 min at 12 threads: the incremental
 pass reported 2,226 markers over the whole block, nearly all M1 and M2 spacing on wires that the first route
-had left clean (cause not found), and five marker passes cleared them.
+had left clean, and five marker passes cleared them. The router's own checker finds markers in route-3's
+routed database as soon as it is read back, before any edit (run pdn-1); whether that accounts for all of them
+is not known. The release chain has no ECO route.
 
 ``make eco-swap`` (``flow/eco_swap.tcl``) is a round that changes cells' threshold-voltage flavor alone. The kit's
 L, R and SL cells of one size share one layout, so no wire moves and no routing follows. It moves the first
@@ -173,6 +175,10 @@ less the guard band, the drivers of nets over the slew limit to SL, and the comb
 under the setup margin to SL, 20 paths a round; it checks that no cell was added, removed or changed footprint.
 On route-3 (run eco-1) it took setup from -16.2 to +11.5 ps and port-register skew from 66.0 to 51.9 ps with
 100 cells, and the whole sign-off then left only the slew of one wire-bound net open.
+
+In the release chain (``make layout``, run rel-1) the swap round is the only post-route ECO. It also moves the
+driver of each register clock pin over 68 ps of slew at SS to SL, a threshold set from the one clock pin that
+missed sign-off's 60 ps at TT; after the swap that pin still read 60.79 ps (run rel-2).
 
 Pins
 ----

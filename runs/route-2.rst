@@ -188,3 +188,6 @@ clock-path slew limit in the SDC, so clock slew is reported only (141 ps at most
 status 2 because the sign-off run failed; every own check passed. The layout report's console table printed
 one pin name with a stray suffix (``clkbuf_0_pclk/A_pclk/A`` for shift, SS, pclk) while its facts file holds the
 right name; the cause was not found.
+
+The pictures named above are in the repository as of this record's commit; from run rel-1 on, ``runs/hqs_routed.png``
+and ``runs/hqs_store.png`` show the layout on the frozen outline.

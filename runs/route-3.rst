@@ -166,3 +166,6 @@ Open after this run
   not redraw the block.
 - The layouts move to the derived outline (:doc:`outline-1`) once a route on it completes; at this router's pace
   a full route there is a session's work.
+
+The pictures named above are in the repository as of this record's commit; from run rel-1 on, ``runs/hqs_routed.png``
+and ``runs/hqs_store.png`` show the layout on the frozen outline.

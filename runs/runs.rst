@@ -159,3 +159,23 @@ router's, and DRC is not run until a GDS exists.
      - 
      - 
      - :doc:`pdn-1`
+   * - rel-1
+     - 72855b3, flow of 8b329a6 from a clean checkout; swap round mended in 4c0c47a
+     - GDS and a whole sign-off run: SIGNOFF FAIL on stale bump points (IR) and one clock pin's slew
+     - +15.7 (SS, func, extracted)
+     - 0
+     - +3.5 ps at FF
+     - 0 at global route
+     - 0 router violations after 2 h 31 min; DRC and LVS pass
+     - 65,454 cells, 8,710 um2 of cells, 55.53% with halos
+     - :doc:`rel-1`
+   * - rel-2
+     - 72855b3, flow of f18b758, rel-1's route
+     - GDS and a whole sign-off run: SIGNOFF FAIL on one clock pin's slew alone (60.79 ps at TT against 60)
+     - +15.7 (SS, func, extracted)
+     - 0
+     - +3.5 ps at FF
+     - 0 at global route
+     - 0 router violations; DRC and LVS pass
+     - 65,454 cells, 8,710 um2 of cells
+     - :doc:`rel-2`

@@ -8,43 +8,50 @@ macros are reached over APB. The block is one flat ASAP7 level at 850 MHz with `
 
 ![routed layout](runs/hqs_routed.png)
 
-**Status: signed off (SIGNOFF PASS, run eco-2).** The block is fully routed with no router violation, streamed
-to GDS and run through the whole sign-off in all three modes after two ECO rounds on the routed database: flavor
-swaps (run eco-1), then a buffer on the one net still over its slew limit, with only the changed nets routed
-again (run eco-2). All 28 groups that apply pass, among them setup (+11.4 ps at SS), hold (+6.6 ps at FF),
-slew (0.3189 ns at SS against 0.32), port-register skew (51.9 ps against 58.8), routing, DRC, LVS, IR drop,
-power, equivalence, crossings and the bench on the netlist; `signoff/pending` is empty. The project's own scan,
-BIST and four-state checks pass on the routed netlist. Open: the layout is still on the 315.36 x 157.68 um die,
-not the derived outline below.
+**Status: not signed off (SIGNOFF FAIL on one clock pin, run rel-2, commit f18b758).** One `make signoff` from a
+clean checkout takes the frozen RTL to a routed, filled GDS on the frozen outline (a 311.04 x 155.52 um die,
+48,372.9 um2 against the locked goal of at most 48,373) and through the whole sign-off in all three modes at SS,
+TT and FF (run rel-1; detailed route 2 h 31 min at 12 threads, the chain 4 h 52 min, in two parts after a stop in
+the swap round). Of 27 groups that apply, 26 pass: setup +15.7 ps at SS, hold +3.5 ps at FF, slew, capacitance,
+port-register skew, routing with no violation, DRC, LVS, IR drop (1.76%), power, equivalence, crossings and the
+bench on the netlist, and the own scan, BIST and four-state checks pass on the routed netlist. Open: one register
+clock pin at 60.79 ps of slew at TT against 60 (`signoff/pending`, cause in run rel-2), a hold margin of 3.5 ps,
+and the whole chain at the last commit has not been run from a clean checkout in one piece. The earlier SIGNOFF
+PASS (run eco-2) was on a 315.36 x 157.68 um die with an ECO route started by hand, and is superseded.
 
 **RTL freeze** is declared at commit 72855b3: a later RTL change needs a reason from a report, a review or a
 failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 311.04 x 155.52 um die, 2:1 at
-56% utilization counting halos (plan, section Status).
+56% utilization counting halos (plan, section Status); it is the flow's default, and `make flow-check` holds the
+die and core to it.
 
 ## Targets
 
-| target | limit | measured | run, commit | state |
+| target | limit | measured | run, commit, command | state |
 |---|---|---|---|---|
-| core clock at SS, setup | 1.176 ns, 35 ps uncertainty, 5% OCV | +11.4 ps in func, +11.7 in bist; shift +301 ps; extracted, complete route | eco-2, flow of 63c19ee, `signoff run` | met |
-| hold | 8 ps uncertainty, FF | +6.6 ps worst over the three modes, extracted | eco-2, flow of 63c19ee, `signoff run` | met |
-| dispatch throughput | 425 M packets/s | 425.17 | bench `workload`, dc4a3a4 | met |
-| push throughput | 425 M packets/s | 425.17 | bench `workload` and `split`, dc4a3a4 | met |
-| BIST pass | under 50,000 cycles | 5,172 (RTL), 5,179 (routed netlist) | bench `bist`, dc4a3a4; `make gates-sim` on eco-2, flow of 63c19ee | met |
-| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the routed netlist | bench `bist`, dc4a3a4; `make gates-sim` on eco-2, flow of 63c19ee | met |
-| grant to `dsp_valid` | at most 5 cycles | 3 on the routed netlist | `make gates-sim` on eco-2, flow of 63c19ee | met |
-| cells | plan 50,000, ceiling 100,000 | 56,816 after synthesis, 62,700 placed at the end (taps and fill apart) | eco-2, flow of 63c19ee, `signoff run` | met |
-| scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the routed netlist | `make scan-sim` on eco-2, flow of 63c19ee | met |
-| utilization counting halos | 56% | 53.5% on the final layout (315.36 x 157.68 um die) | `make layout-report` on eco-2, flow of 63c19ee | below the goal: the derived outline (outline-1) gives 55.1% |
-| outline | 2:1 at 56% counting halos | derived: 311.04 x 155.52 um die (core 306.72 x 153.36), 55.1% at global route with no overflow; route-3 still on a 315.36 x 157.68 um die | outline-1, flow of 82e4c58 | derived; global route only |
-| SLVT share | at most 35% of cells | 8.0% of 62,629 logic cells | `make layout-report` on eco-2, flow of 63c19ee | met |
-| static IR drop | 2% per rail | 1.74% (12.2 mV), at the bumps of `signoff/hqs.power.toml` | eco-2, flow of 63c19ee, `signoff run` | met |
-| power | none set | 70.14 mW at TT on the bench's workload, 55.6 of it in the macros | eco-2, flow of 63c19ee, `signoff run` | reported |
-| port-register skew | within the sign-off bar (58.8 ps at SS) | 51.9 ps, no port register over | eco-2, flow of 63c19ee, `signoff run` | met |
-| slew | 0.32 ns | 0.3189 ns at SS, 0.2755 ns at FF, no pin over (eco-1: 0.353 ns at 16 sinks of one net, now buffered) | eco-2, flow of 63c19ee, `signoff run` | met |
-| equivalence, crossings | pass | pass (synthesis against the final netlist; 121 crossings) | eco-2, flow of 63c19ee, `signoff run` | met |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff function checks, dc4a3a4 | met |
-| coverage | 90% lines and branches | 99.24% lines, 99.05% branches | signoff function checks, dc4a3a4 | met |
-| DRC, LVS, antennas, routing | clean | pass: 0 router violations, no judged DRC marker in the 103 windows of 512 that the deck drew (61,657 markers in 18 rules that stock blocks break too are not judged by sign-off), no LVS short or open (no device extraction: the kit has no LVS deck); antennas: the kit has no rules, and the router's check found none | eco-2, flow of 63c19ee, `signoff run` | met |
+| core clock at SS, setup | 1.176 ns, 35 ps uncertainty, 5% OCV | +15.7 ps in func, +21.6 in bist, +305.3 in shift; extracted, complete route | rel-2, f18b758, `make signoff` | met |
+| hold | 8 ps uncertainty, FF | +3.5 ps in func, +7.0 in bist and shift, extracted | rel-2, f18b758, `make signoff` | met, 3.5 ps of margin |
+| dispatch throughput | 425 M packets/s | 425.17 | rel-2, f18b758, `make signoff` (bench `workload`) | met |
+| push throughput | 425 M packets/s | 425.17 | rel-2, f18b758, `make signoff` (bench `workload` and `split`) | met |
+| BIST pass | under 50,000 cycles | 5,172 (RTL), 5,179 (routed netlist) | rel-2, f18b758, `make signoff` (bench `bist`, `make gates-sim`) | met |
+| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the routed netlist | rel-2, f18b758, `make signoff` (bench `bist`, `make gates-sim`) | met |
+| grant to `dsp_valid` | at most 5 cycles | 3 on the routed netlist | rel-2, f18b758, `make signoff` (`make gates-sim`) | met |
+| cells | plan 50,000, ceiling 100,000 | 56,816 after synthesis, 65,454 placed at the end (fill apart) | rel-2, f18b758, `make signoff` | met |
+| scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the routed netlist | rel-2, f18b758, `make signoff` (`make scan-sim`) | met |
+| outline (locked goal) | die at most 48,373 um2, 2:1 | 311.04 x 155.52 um, 48,372.9 um2; core 306.72 x 153.36 um | rel-2, f18b758, `make signoff` (`goals`) | met |
+| utilization counting halos | 56% | 55.53% | rel-1, 4c0c47a, `make signoff` (`make layout-report`) | at the goal within 0.5 points |
+| SLVT share | at most 35% of cells | 7.92% of 65,383 logic cells | rel-1, 4c0c47a, `make signoff` (`make layout-report`) | met |
+| static IR drop | 2% per rail | 1.76% VSS (12.3 mV), 1.38% VDD, at the bumps of `signoff/hqs.power.toml` | rel-2, f18b758, `make signoff` | met, 0.24 points of margin |
+| power | none set | 70.73 mW at TT on the bench's workload, 55.6 of it in the macros | rel-2, f18b758, `make signoff` | reported |
+| port-register skew | within the sign-off bar (58.8 ps at SS) | 49.7 ps, no port register over | rel-2, f18b758, `make signoff` | met |
+| clock-pin slew | 60 ps at TT | 60.79 ps at one register, `u_queue_state.credit_q[10]$_DFF_P_/CLK`; the other 8,239 under | rel-2, f18b758, `make signoff` | missed, in `signoff/pending` |
+| slew | 0.32 ns | 0.289 ns at SS, 0.3006 ns at FF, no pin over | rel-2, f18b758, `make signoff` | met |
+| capacitance | 23.04 fF | 12.7 fF | rel-2, f18b758, `make signoff` | met |
+| equivalence, crossings | pass | pass (640 outputs and 8,262 registers against synthesis; 121 crossings) | rel-2, f18b758, `make signoff` | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | rel-2, f18b758, `make signoff` | met |
+| coverage | 90% lines and branches | 99.24% lines, 99.05% branches | rel-2, f18b758, `make signoff` | met |
+| DRC, LVS, antennas, routing | clean | pass: 0 router violations, no judged DRC marker in the 103 windows of 512 that the deck drew (48,025 markers in 17 rules that stock blocks break too are not judged by sign-off), no LVS short or open (no device extraction: the kit has no LVS deck); antennas: the kit has no rules, and the router's check found none | rel-2, f18b758, `make signoff` | met |
+| detailed route time | within the 5 h chain | 2 h 31 min at 12 threads, 34.8 GB peak (route-3: 4 h 03 min at 8) | rel-1, 8b329a6, `make signoff` | met |
+| whole chain from a clean checkout | 5 h | 4 h 52 min in two parts: 3 h 58 min to a stop in the swap round, then 53 min 30 s from it | rel-1, 8b329a6 and 4c0c47a, `make signoff` | met in two parts; not run in one piece |
 
 Runs and their records are in `runs/`.
 
