@@ -272,7 +272,7 @@ The first ``make signoff`` ran 3 h 58 min 10 s from the clean checkout to the st
 second, from the swap round on, 53 min 30 s. Together 4 h 51 min 40 s, in which the extraction and the swap round
 ran twice (about 3 min). The synthesis through filler took 3 h 54 min of it; detailed routing is 65% of that.
 
-The layout report of the same ``make signoff`` (flow of 4c0c47a): utilization counting halos 55.53% at the frozen
+The layout report of the same ``make signoff`` (flow of 4c0c47a, and again in rel-2): utilization counting halos 55.53% at the frozen
 outline (goal 56%), 54.53% with the halos clipped to the core, SLVT 7.92% of 65,383 logic cells, port-register
 offsets -49.8 to +40.4 ps at SS against 58.8. The layout pictures ``runs/hqs_routed.png`` and
 ``runs/hqs_store.png`` are of this layout (``make flow-image-final``); they differ from rel-2's final layout by

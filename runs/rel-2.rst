@@ -101,3 +101,6 @@ sits 35 um from its driver on a net that is otherwise a trunk of the tree; the w
 swap takes off the last 0.8 ps with a margin. The causes to fix are upstream of routing: the tree builder hung a
 register on a level-3 net, and a buffer at the register would need the changed nets routed again. It stands in
 ``signoff/pending``.
+
+The ``make signoff`` ran 51 min 59 s and ended with status 2, because the sign-off run failed; the netlist
+simulations and the layout report passed (utilization counting halos 55.53%, as in rel-1).
