@@ -105,6 +105,20 @@ dict for {gate pins} $gates {
 }
 hqs_port_skew_report clk $patterns $window
 
+# Each driver instance named in the dict's keys goes to its SL flavor; kind names it in the log.
+proc hqs_drivers_to_sl {kind drivers} {
+    foreach inst_name [dict keys $drivers] {
+        set master [get_property [sta::find_instance $inst_name] ref_name]
+        set faster [hqs_flavor $master SL]
+        if {$faster eq "" || $faster eq $master} {
+            puts "eco-swap: $kind driver $inst_name ($master) has no faster flavor; not repaired"
+            continue
+        }
+        hqs_swap $inst_name $faster
+        puts "eco-swap: $kind driver $inst_name $master -> $faster"
+    }
+}
+
 # SLEW
 set drivers {}
 foreach name [hqs_slew_violators] {
@@ -113,16 +127,7 @@ foreach name [hqs_slew_violators] {
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] == 1} { dict set drivers [get_full_name [$driver instance]] 1 }
 }
-foreach inst_name [dict keys $drivers] {
-    set master [get_property [sta::find_instance $inst_name] ref_name]
-    set faster [hqs_flavor $master SL]
-    if {$faster eq "" || $faster eq $master} {
-        puts "eco-swap: slew driver $inst_name ($master) has no faster flavor; not repaired"
-        continue
-    }
-    hqs_swap $inst_name $faster
-    puts "eco-swap: slew driver $inst_name $master -> $faster"
-}
+hqs_drivers_to_sl slew $drivers
 
 # CLOCK-PIN SLEW
 # The driver of each register or clock-gate clock pin whose slew at the slow corner is over HQS_ECO_CLOCK_SLEW ps
@@ -146,16 +151,7 @@ foreach item [hqs_clock_slew_pins $clock_slew] {
     puts [format "eco-swap: clock pin %s at %.1f ps, driven by %s" $name $slew [get_full_name $driver]]
     if {[llength $driver] == 1} { dict set drivers [get_full_name [$driver instance]] 1 }
 }
-foreach inst_name [dict keys $drivers] {
-    set master [get_property [sta::find_instance $inst_name] ref_name]
-    set faster [hqs_flavor $master SL]
-    if {$faster eq "" || $faster eq $master} {
-        puts "eco-swap: clock driver $inst_name ($master) has no faster flavor; not repaired"
-        continue
-    }
-    hqs_swap $inst_name $faster
-    puts "eco-swap: clock driver $inst_name $master -> $faster"
-}
+hqs_drivers_to_sl clock $drivers
 foreach item [hqs_clock_slew_pins $clock_slew] {
     puts [format "eco-swap: clock pin %s still at %.1f ps, over %s ps; not repaired" {*}$item $clock_slew]
 }
