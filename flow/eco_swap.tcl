@@ -132,8 +132,10 @@ hqs_drivers_to_sl slew $drivers
 # CLOCK-PIN SLEW
 # The driver of each register or clock-gate clock pin whose slew at the slow corner is over HQS_ECO_CLOCK_SLEW ps
 # goes to its SL flavor. Sign-off judges clock-pin slew at TT against 60 ps, which this session has no corner for:
-# rel-1's one miss read 64.4 ps there and 81.3 ps here (0.79 of it), so 68 ps here stands for about 54 ps at TT.
-# A pin still over the threshold after the swap is reported; it needs a buffer, which this round cannot add.
+# rel-1's one miss read 64.4 ps there and 81.3 ps here (0.79 of it, at the L flavor), so 68 ps was taken for about
+# 54 ps at TT. After its driver went to SL the same pin read 73.8 ps here and 60.79 ps at TT (0.82, run rel-2), so
+# the threshold does not hold a margin to sign-off. A pin still over the threshold after the swap is reported; it
+# needs a buffer, which this round cannot add.
 proc hqs_clock_slew_pins {threshold} {
     set over {}
     foreach pin [sta::all_registers -clock_pins] {
