@@ -5,8 +5,10 @@ if {$hqs_mode eq "shift"} {
     set clk_period 1176.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]
-set_clock_uncertainty -setup 35.0 [get_clocks clk]
-set_clock_uncertainty -hold 8.0 [get_clocks clk]
+set clk_setup_uncertainty 35.0
+set clk_hold_uncertainty 8.0
+set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $clk_hold_uncertainty [get_clocks clk]
 
 # APB CLOCK
 create_clock -name pclk -period 10000.0 [get_ports pclk]

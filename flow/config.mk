@@ -64,6 +64,9 @@ export PLACE_DENSITY = 0.38
 # were M2 end-of-line and short errors between neighbouring cells' pin accesses.
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(HQS_FLOW)/scan_stitch.tcl
+# Most flops that one scan-enable leaf buffer drives (flow/scan_stitch.tcl, section SCAN ENABLE TREE). Repair
+# kept rel-3's leaf of 86 SE pins whole, and it missed the slew limit once routed.
+export HQS_SE_FANOUT = 24
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
@@ -73,9 +76,10 @@ export POST_CTS_TCL = $(HQS_FLOW)/cts_post.tcl
 # Registers on upper tree levels, or over this distance from their leaf buffer, move to the nearest leaf of their
 # tree before timing repair (flow/cts_leaves.tcl).
 export HQS_LEAF_DISTANCE = 40
-# Hold at a packet-store macro's data input fell from the flow's 20 ps margin to 3.5 ps at FF once extracted (run
-# rel-2), so repair aims 30 ps above the limit.
-export HOLD_SLACK_MARGIN = 30
+# Hold repair aims 20 ps above the limit, and 20 ps more on paths into a macro (constraints/hqs_flow.sdc, section
+# MACRO HOLD MARGIN). A 30 ps aim everywhere (run rel-3) kept 8.6 ps at a store macro's write data at FF, but cost
+# 5,813 hold buffers over rel-1's 20 ps, most on the chains' direct hops between registers.
+export HOLD_SLACK_MARGIN = 20
 # Setup read 16 ps worse on the extracted route than at global route (route-3), so repair at the tree and at
 # global route aims 15 ps above the limit, and detailed routing starts with that margin.
 export SETUP_SLACK_MARGIN = 15

@@ -283,7 +283,57 @@ proc hqs_remove_tied {net} {
 
 # SCAN ENABLE TREE
 # One buffer for the flops of each 25 um tile, driven from scan_en, so that repair starts from a tree and not
-# from one net with a pin on every flop.
+# from one net with a pin on every flop. A tile with more than HQS_SE_FANOUT flops splits them into groups of at
+# most that many (halving the group along the longer side of its bounding box, at the median), each with a leaf
+# buffer of its own at the group's centre, driven by the tile's buffer. Run rel-3 left one tile's flops on a
+# single net of 86 SE pins in a 12 x 8 um area, which repair kept whole and the router strung out: its far pins
+# read 0.39 ns of slew against the 0.32 ns limit.
+proc hqs_se_groups {insts limit} {
+    if {[llength $insts] <= $limit} {
+        return [list $insts]
+    }
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed {}
+    foreach inst $insts {
+        lappend keyed [list [lindex [$inst getLocation] $axis] [$inst getName] $inst]
+    }
+    # lsort is stable: equal coordinates keep the order of their names
+    set sorted [lsort -integer -index 0 [lsort -index 1 $keyed]]
+    set half [expr {[llength $sorted] / 2}]
+    set low {}
+    set high {}
+    foreach item [lrange $sorted 0 [expr {$half - 1}]] {
+        lappend low [lindex $item 2]
+    }
+    foreach item [lrange $sorted $half end] {
+        lappend high [lindex $item 2]
+    }
+    return [concat [hqs_se_groups $low $limit] [hqs_se_groups $high $limit]]
+}
+
+proc hqs_centre {insts} {
+    set sx 0
+    set sy 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sx $x
+        incr sy $y
+    }
+    return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+}
+
+set se_fanout $::env(HQS_SE_FANOUT)
+if {![string is integer -strict $se_fanout] || $se_fanout < 2} {
+    error "scan_stitch: HQS_SE_FANOUT must be an integer of at least 2, not '$se_fanout'"
+}
 set tile [expr {25 * [$block getDbUnitsPerMicron]}]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set leaves {}
@@ -292,16 +342,33 @@ dict for {name inst} $flops {
     dict lappend leaves "[expr {int(($x - [$core xMin]) / $tile)}] [expr {int(($y - [$core yMin]) / $tile)}]" $inst
 }
 set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
+set se_groups 0
+set se_largest 0
 dict for {key tile_flops} $leaves {
     lassign $key column row
-    set leaf_net [odb::dbNet_create $block "scan_en_tile_${column}_$row"]
+    set tile_net [odb::dbNet_create $block "scan_en_tile_${column}_$row"]
     set place [list [expr {[$core xMin] + int(($column + 0.5) * $tile)}] [expr {[$core yMin] + int(($row + 0.5) * $tile)}]]
-    hqs_buffer_at "scan_en_buffer_${column}_$row" $leaf_master $scan_enable $leaf_net $place
-    foreach inst $tile_flops {
-        [$inst findITerm SE] connect $leaf_net
+    hqs_buffer_at "scan_en_buffer_${column}_$row" $leaf_master $scan_enable $tile_net $place
+    set groups [hqs_se_groups $tile_flops $se_fanout]
+    set index 0
+    foreach group $groups {
+        set leaf_net $tile_net
+        if {[llength $groups] > 1} {
+            set leaf_net [odb::dbNet_create $block "scan_en_tile_${column}_${row}_$index"]
+            hqs_buffer_at "scan_en_buffer_${column}_${row}_$index" $leaf_master $tile_net $leaf_net [hqs_centre $group]
+        }
+        foreach inst $group {
+            [$inst findITerm SE] connect $leaf_net
+        }
+        set se_largest [expr {max($se_largest, [llength $group])}]
+        incr se_groups
+        incr index
     }
 }
-puts "scan_stitch: scan_en drives [dict size $leaves] tile buffers"
+if {$se_largest > $se_fanout} {
+    error "scan_stitch: a scan-enable leaf drives $se_largest flops, over HQS_SE_FANOUT ($se_fanout)"
+}
+puts "scan_stitch: scan_en drives [dict size $leaves] tile buffers and $se_groups leaf groups of at most $se_largest flops"
 
 set out [open $::env(RESULTS_DIR)/hqs_scan_chains.csv w]
 puts $out "chain,position,instance,clock,inversions"
