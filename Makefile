@@ -3,7 +3,7 @@ ROOT := $(CURDIR)
 # detailed router's peak of about 37 GB at 12 threads (run eco-2) within the 48 GB.
 THREADS = 12
 
-.PHONY: all ci function-check early-check xprop xprop-selftest signoff
+.PHONY: all ci function-check early-check xprop xprop-selftest signoff release
 
 all: finish
 
@@ -50,3 +50,11 @@ signoff: layout
 	cat build/netsim/checks.log; \
 	$(MAKE) -k -j3 layout-report read-routes handoff || status=1; \
 	exit $$status
+
+# RELEASE
+# A release run compares its figures with the committed record (runs/signoff.csv) and fails in a run that also
+# writes it. So the record comes first, from 'make signoff SIGNOFF_ARGS=--record' with runs/signoff.csv committed
+# after it; this target then judges the same built layout against the release bars, in a folder of its own, so that
+# the record run's parasitics, which the layout report and the hand-off views read, stay in place.
+release:
+	signoff run signoff/hqs.toml -j $(THREADS) --release --out build/signoff-release/hqs
