@@ -156,6 +156,18 @@ not measured hop by hop, is that a hop's clock-to-output delay is smaller than t
 between the leaf nets that it joins plus the margin; a chain order that follows the clock arrivals would then
 need fewer.
 
+The margin that hold repair aims for sets most of this count. Run rel-3 raised it from 20 to 30 ps everywhere,
+because hold at a packet-store macro's write data had kept only 3.5 ps at FF in rel-2: the global-route database
+then held 13,567 hold buffers against rel-1's 7,754, and the worst hold at sign-off rose only to 8.6 ps, again at
+a macro's write data. Paths into a macro lose more between the flow's last repair and the extracted sign-off
+(rel-3: 21 ps, from a 30 ps aim to 8.6 ps) than paths between registers (about 13 ps: rel-2's 20 ps aim left
+7.0 ps in bist and shift). Since run rel-4 the flow aims 20 ps above the limit on every path and 20 ps more on the
+paths into a macro: the flow's SDC gives the 22 macro clock pins 20 ps more hold uncertainty than the clock, and
+the clock's own setup uncertainty, since a pin's uncertainty replaces the clock's (``constraints/hqs_flow.sdc``,
+section MACRO HOLD MARGIN; the sign-off modes do not read it). On rel-3's tree database this moved the hold slack
+at a store write-data pin from 51.25 to 31.25 ps, with its setup slack 317.50 ps both times. The global-route
+database of rel-4 holds 8,624 hold buffers.
+
 Repair after routing
 --------------------
 

@@ -76,6 +76,10 @@ export POST_CTS_TCL = $(HQS_FLOW)/cts_post.tcl
 # Registers on upper tree levels, or over this distance from their leaf buffer, move to the nearest leaf of their
 # tree before timing repair (flow/cts_leaves.tcl).
 export HQS_LEAF_DISTANCE = 40
+# Guard band inside the port-register window (5% of the period about the mean arrival) for the delay buffers that
+# the tree stage puts ahead of clock gates with early port registers (flow/cts_post.tcl). Placement parasitics read
+# the gated branches' arrivals a few ps off the extracted ones, so the guard is wider than the post-route round's.
+export HQS_TREE_SKEW_GUARD = 15
 # Hold repair aims 20 ps above the limit, and 20 ps more on paths into a macro (constraints/hqs_flow.sdc, section
 # MACRO HOLD MARGIN). A 30 ps aim everywhere (run rel-3) kept 8.6 ps at a store macro's write data at FF, but cost
 # 5,813 hold buffers over rel-1's 20 ps, most on the chains' direct hops between registers.
