@@ -5,6 +5,13 @@ source constraints/hqs_clocks.sdc
 source constraints/hqs_ports.sdc
 source constraints/hqs_crossings.sdc
 
+# FANOUT (implementation flow only)
+# Repair before routing estimates a net from its length, and the router can string a large net's far pins along a
+# chain of series wire: rel-3's scan-enable leaf of 86 pins and rel-4's net12989 (a BUFx10 to 103 pins) met the
+# slew limit at global route and missed it once routed (0.39 ns at SS; 0.352 ns in rel-4's swap round). The flow's
+# repair splits every net over 32 sinks. Sign-off sets no fanout limit.
+set_max_fanout 32 [current_design]
+
 # MACRO HOLD MARGIN (implementation flow only)
 # Hold into a macro's inputs lost 21 ps from the flow's last repair to the extracted sign-off at FF (run rel-3:
 # repair aimed 30 ps above the limit, and a path into a store macro's write data kept 8.6 ps), against about 13 ps

@@ -143,6 +143,26 @@ cell from detailed placement on. Global route sees less capacity on M2 (0.50) an
 M7 (0.15) than the platform's even 0.25, set just before global routing (``flow/grt_layers.tcl``) so that the
 placer's routability mode keeps the platform's figures. The runs are route-1 and route-2.
 
+Clock tree stage
+----------------
+
+The tree stage runs the platform's tree builder with hooks before and after it:
+
+- ``flow/cts_pre.tcl`` estimates clock wires on M5, where the tree is routed, and gives each macro's clock gate the
+  ICGx4 cell, since an ICGx1 drives a macro's 25 fF clock pin with 400 ps of slew;
+- ``flow/cts_leaves.tcl`` moves every register that the builder left on an upper tree level, or more than 40 um
+  from its leaf buffer (``HQS_LEAF_DISTANCE``), to the nearest leaf net of its own tree (17 registers in rel-3,
+  13 in rel-4);
+- the port budgets are read again, since they count from the mean clock arrival, which exists only now;
+- since run rel-4's route, each clock gate above an early port register gets a delay buffer ahead of its clock
+  pin, slowed down a ladder of cells while its earliest port register is early and its latest stays inside the
+  window, both with a guard band of ``HQS_TREE_SKEW_GUARD`` (15 ps) inside the sign-off's 5% of the period. The
+  builder left rel-4's 518 port registers under the two AXI write-data gates up to 82.8 ps early at SS, and those
+  gates' clock pins so early that their enables, which come from ``axi_wvalid`` in the same cycle, missed setup
+  at global route. In a tree stage run on rel-4's placement beside its route (not routed), each of the two gates
+  got an HB2xp67 ahead of it, the port skew at SS fell to 44.9 ps and both enables left the setup list;
+- then setup and hold repair with their margins, and legalization.
+
 Hold buffers
 ------------
 
