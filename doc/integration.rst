@@ -7,9 +7,9 @@ its APB slave at 100 MHz on ``pclk``. Producers reach it over AXI4 from the sout
 to its north, and APB and test control come in from the west. The ports and registers are specified in the
 Interface specification, and the design behind them in the Design plan.
 
-The block is not signed off yet. The latest complete run is rel-3 (a clean checkout of commit 4d48130 on the RTL
-frozen at 72855b3), whose sign-off failed on the slew at the scan-enable pins of one leaf net and passed the other
-groups. Each
+The block is not signed off yet. The latest complete run is rel-4 (a clean checkout of commit bd1c390 on the RTL
+frozen at 72855b3), whose sign-off failed on the slew at the sinks of one 103-pin logic net and on hold at a few
+write-data port registers, and passed the other groups. Each
 measured figure below is in a table that names its run, so that a later run can replace it in place.
 
 .. list-table::
@@ -21,13 +21,13 @@ measured figure below is in a table that names its run, so that a later run can 
      - run
    * - die
      - 311.04 x 155.52 um (48,372.9 um2), fixed at RTL freeze
-     - rel-3
+     - rel-4
    * - core
      - 306.72 x 153.36 um, 2.16 um in from the east and west edges and 1.08 um from the north and south edges
-     - rel-3
+     - rel-4
    * - standard cells
-     - 71,257 placed, fill apart
-     - rel-3
+     - 66,722 placed, fill apart
+     - rel-4
    * - utilization counting halos
      - 56.43% (goal 56%)
      - rel-3
@@ -35,8 +35,8 @@ measured figure below is in a table that names its run, so that a later run can 
      - 7.28% of 71,186 logic cells (limit 35%)
      - rel-3
    * - sign-off verdict
-     - SIGNOFF FAIL, 26 groups passed, electrical failed
-     - rel-3
+     - SIGNOFF FAIL, 25 groups passed, slack (hold) and electrical (slew) failed
+     - rel-4
 
 Hand-off views
 --------------
@@ -170,17 +170,17 @@ neighbours with that mean arrival.
      - value
      - run
    * - mean ``clk`` arrival at the registers
-     - 485.3 ps at SS, 360.6 ps at TT, 291.5 ps at FF
-     - rel-3
+     - 519.7 ps at SS, 385.7 ps at TT, 311.3 ps at FF
+     - rel-4
    * - mean ``pclk`` arrival at the registers
-     - 142.6 ps at SS, 103.2 ps at TT, 81.4 ps at FF
-     - rel-3
+     - 141.9 ps at SS, 102.8 ps at TT, 81.2 ps at FF
+     - rel-4
    * - port registers of ``clk`` against the mean, SS
-     - 52.6 ps at worst, limit 58.8 ps (5% of the period)
-     - rel-3
+     - 48.8 ps at worst, limit 58.8 ps (5% of the period)
+     - rel-4
    * - slew at a register clock pin, TT
-     - 46.04 ps at worst, limit 60 ps
-     - rel-3
+     - 43.69 ps at worst, limit 60 ps
+     - rel-4
 
 Resets
 ------
@@ -352,11 +352,12 @@ in each mode and corner (``build/handoff/check.txt``).
      - worst
      - run
    * - setup at SS
-     - +11.7 ps ``func`` and ``bist``, +276.0 ps ``shift``
-     - rel-3
-   * - hold at FF
-     - +8.6 ps ``func``, +18.8 ps ``bist``, +18.6 ps ``shift``
-     - rel-3
+     - +4.4 ps ``func``, +4.5 ps ``bist``, +279.2 ps ``shift``
+     - rel-4
+   * - hold at TT and FF
+     - -4.46 ps at TT and -3.97 ps at FF in ``func`` and ``shift``, -2.74 / -3.91 ps in ``bist``, at write-data port
+       registers from ``axi_wdata`` (a listed miss)
+     - rel-4
 
 Power
 -----
@@ -416,20 +417,20 @@ The drop analysis assumed the GPU's bumps below. The bump points are written fro
      - run
    * - static drop, VSS
      - 1.76% (12.3 mV), at the west descriptor macro
-     - rel-3
+     - rel-4
    * - static drop, VDD
-     - 1.38%, at the west descriptor macro
-     - rel-3
+     - 1.45% (10.2 mV), at a clock buffer at (174.3, 129.3) um
+     - rel-4
    * - power at TT, bench workload
-     - 71.10 mW, 55.6 mW of it in the macros
-     - rel-3
+     - 70.85 mW, 55.63 mW of it in the macros
+     - rel-4
    * - dynamic drop
      - not measured
      -
 
 The limit is 2% per rail, and the block's figure takes the bumps as ideal sources. The drop of the package and
-the bumps adds to it, so the 2% is shared between the top and the block. With rel-3's figures the top has at
-most 0.24 points on VSS and 0.62 points on VDD. A copy placed so that the GPU's bumps fall elsewhere over it,
+the bumps adds to it, so the 2% is shared between the top and the block. With rel-4's figures the top has at
+most 0.24 points on VSS and 0.55 points on VDD. A copy placed so that the GPU's bumps fall elsewhere over it,
 or in another orientation, is fed at other points, and its drop has to be analysed again.
 
 Scan
@@ -451,13 +452,13 @@ flops left out.
      - run
    * - chain lengths
      - 128 to 541 flops, each flushed by a shift simulation of the routed netlist
-     - rel-3
+     - rel-4
    * - setup in ``shift`` at SS
-     - +276.0 ps
-     - rel-3
+     - +279.2 ps
+     - rel-4
    * - hold in ``shift`` at FF
-     - +18.6 ps
-     - rel-3
+     - -3.97 ps, at write-data port registers from ``axi_wdata`` (a listed miss)
+     - rel-4
 
 ``scan_en`` and ``test_mode`` are held at 0 in functional use. In shift both are 1. ``scan_en`` selects the scan
 input of each flop and opens all clock gates through their test enables. ``test_mode`` holds the macros' chip
@@ -508,16 +509,16 @@ counted in CPL_ERR.
      - run
    * - cycles of a pass, RTL testbench
      - 5,172 (limit under 50,000)
-     - rel-3
+     - rel-4
    * - cycles of a pass, routed netlist without delays
-     - 5,179, about 6.1 us at 850 MHz
-     - rel-3
+     - 5,178 to 5,179, about 6.1 us at 850 MHz
+     - rel-4
    * - stuck bit flagged for its macro alone
      - 20 of 20 macros, RTL and routed netlist
-     - rel-3
+     - rel-4
    * - ``bist`` mode at SS and FF
-     - setup +11.7 ps, hold +18.8 ps
-     - rel-3
+     - setup +4.5 ps, hold -3.91 ps at FF (a listed miss, at write-data port registers)
+     - rel-4
 
 Over and around the block
 -------------------------
@@ -544,7 +545,7 @@ partial placement blockages. They are inside the outline and need nothing from t
 Open items
 ----------
 
-The rel-3 sign-off passed all groups but the electrical one. Its misses and thin margins:
+The rel-4 sign-off passed all groups but two. Its misses and thin margins:
 
 .. list-table::
    :header-rows: 1
@@ -555,45 +556,47 @@ The rel-3 sign-off passed all groups but the electrical one. Its misses and thin
      - limit
      - run
      - state
-   * - slew at the ``SE`` pins of one scan-enable leaf net, in all three modes
-     - 0.39 ns at SS, 0.4269 ns at FF, at 44 to 49 ``doorbell_index`` flops of ``u_queue_state``
+   * - slew at 31 to 42 sinks of one 103-pin logic net (``net12989``), in all three modes
+     - 0.3313 ns at SS, 0.3516 ns at FF
      - 0.32 ns
-     - rel-3
+     - rel-4
+     - missed
+   * - hold at 3 to 6 write-data port registers of ``u_axi_front``, from ``axi_wdata``
+     - -4.46 ps at TT, -3.97 ps at FF
+     - 0 ps
+     - rel-4
      - missed
    * - setup at SS
-     - +11.7 ps
+     - +4.4 ps, at the enable of a write-data clock gate from ``axi_wvalid``
      - 0 ps
-     - rel-3
-     - met
-   * - hold at FF
-     - +8.6 ps, at a store macro's data input
-     - 0 ps
-     - rel-3
-     - met
+     - rel-4
+     - met, thin
    * - port-register skew at SS
-     - 52.6 ps
+     - 48.8 ps
      - 58.8 ps
-     - rel-3
-     - met, 6.2 ps left
+     - rel-4
+     - met, 10.0 ps left
    * - static drop, VSS
      - 1.76%
      - 2%
-     - rel-3
+     - rel-4
      - met, 0.24 points left for the top
 
-The slew miss sits on one leaf of the scan-enable tree, a BUFx24 driving 86 ``SE`` pins within 12 x 8 um. The
-route strings the far pins behind 2.88 kOhm of series wire, against 1.35 kOhm in the previous route of the same
-length, whose pins read 126 ps. The net must be split and routed again.
+The slew miss is a net that repair before routing split by length but not by fanout, and that the router strung
+out; the hold miss was left by the post-route round that moved the write-data port registers into the skew
+window. The flow now limits nets to 32 sinks and delays clock gates with early port registers before timing
+repair; neither change has been routed yet. An integrator who times the write-data inputs against these views
+sees the hold miss as it stands.
 
 What has not been checked or is not signed off:
 
-- The block as a whole. rel-3 ended with SIGNOFF FAIL, and the earlier SIGNOFF PASS (run eco-2) was on a larger
+- The block as a whole. rel-4 ended with SIGNOFF FAIL, and the earlier SIGNOFF PASS (run eco-2) was on a larger
   die and is superseded.
-- A release run. The chain's own sign-off step stopped because ``--release`` and ``--record`` cannot share a run;
-  the figures come from a run with ``--record`` on the same build, and no run with ``--release`` was made.
+- A release run. A release compares its figures with a committed record, so it needs a record run that passes
+  first; rel-4's record run failed, and no run with ``--release`` was made.
 - The macros. They are the kit's fake memories, with typical-only timing, assumed power and no layout.
-- DRC. The deck ran on 103 of the die's 512 windows, and 48,011 markers in 18 rules that stock blocks also
-  break were not judged (rel-3).
+- DRC. 48,051 markers in rules that stock blocks also break were not judged (rel-4); rel-3's run drew 103 of the
+  die's 512 windows.
 - LVS. Only shorts and opens were checked, since the kit has no LVS deck for device extraction.
 - Antennas. The kit has no antenna rules, and the router's check found no violation.
 - Supply drop. The analysis is static with ideal sources at the assumed bumps, and dynamic drop was not

@@ -1010,5 +1010,10 @@ pitch, placement at a density of 0.38, margins on slew, capacitance and setup be
 round as its only post-route ECO (run rel-1). From a clean checkout of commit 4d48130 that chain, with the tree's
 registers kept off its upper levels and a hold margin of 30 ps, met every class but one (run rel-3): the slew at
 the scan-enable pins of one leaf net, 0.39 ns at SS against 0.32, whose route strings its far pins along a
-chain. The block is not signed off, and release 1.0 is not made. The figures above this section are the plan's
-estimates, and the measured ones are in the run records.
+chain. With leaves of at most 24 flops on the scan-enable tree and the hold margin aimed at the macros, the chain
+from a clean checkout of commit bd1c390 (run rel-4) met that slew, and failed on the slew at the sinks of another
+large net (0.3516 ns at FF, a BUFx10 to 103 pins) and on hold at a few write-data port registers (-4.46 ps at
+TT), which the post-route round left short while it brought them inside the port-register skew window. A fanout
+limit of 32 in the flow's SDC and delay buffers ahead of clock gates with early port registers at the tree stage
+address both before routing, and have not been routed yet. The block is not signed off, and release 1.0 is not
+made. The figures above this section are the plan's estimates, and the measured ones are in the run records.

@@ -190,3 +190,15 @@ router's, and DRC is not run until a GDS exists.
      - 0 router violations; DRC and LVS pass
      - 71,257 cells, 9,132 um2 of cells
      - :doc:`rel-3`
+   * - rel-4
+     - bd1c390, clean clone, ``make signoff SIGNOFF_ARGS=--record``
+     - GDS and a whole sign-off run: SIGNOFF FAIL on the slew at the 31 to 42 sinks of one 103-pin logic net
+       (0.3516 ns at FF against 0.32) and on hold at 3 to 6 write-data port registers (-4.5 ps at TT); the
+       scan-enable slew of rel-3 met
+     - +4.4 (SS, func, extracted)
+     - 0
+     - -4.5 ps at TT, -4.0 ps at FF
+     - 0 at global route
+     - 0 router violations; DRC and LVS pass
+     - 66,722 cells, 8,777 um2 of cells
+     - :doc:`rel-4`
