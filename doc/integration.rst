@@ -29,11 +29,11 @@ measured figure below is in a table that names its run, so that a later run can 
      - 66,722 placed, fill apart
      - rel-4
    * - utilization counting halos
-     - 56.43% (goal 56%)
-     - rel-3
+     - 55.67% (goal 56%)
+     - rel-4
    * - SLVT share
-     - 7.28% of 71,186 logic cells (limit 35%)
-     - rel-3
+     - 7.94% of 66,651 logic cells (limit 35%)
+     - rel-4
    * - sign-off verdict
      - SIGNOFF FAIL, 25 groups passed, slack (hold) and electrical (slew) failed
      - rel-4
@@ -91,8 +91,8 @@ The build fails when a view does not load or does not agree with the layout or w
      -
 
 Every check was seen to fail on a damaged copy of its view (``make handoff-selftest`` and
-``make handoff-timing-selftest``). The views of rel-3's layout were built by ``make handoff`` on the parasitics of
-its record run, and every read-back check passed: the Liberty views came within 1.55 ps of the flat block at 262
+``make handoff-timing-selftest``). The views of rel-4's layout were built by the chain's ``make handoff`` on the parasitics of
+its record run, and every read-back check passed: the Liberty views came within 1.8 ps of the flat block at 262
 compared slacks, and the per-corner SDCs within 0.01 ps at 324.
 
 Some rules for using the views:

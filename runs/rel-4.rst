@@ -47,7 +47,10 @@ Stage times:
      - 30:22 (own run)
 
 The chain started at 15:31 and reached the GDS at about 19:53 (4 h 22 min); its sign-off run ended at 20:17,
-followed by the layout report, the read routes and the hand-off views. Small side sessions of one to three
+followed by the layout report, the read routes and the hand-off views, and the ``make signoff`` ended at 20:34
+with status 2 (the sign-off had failed): 5 h 03 min in all, 3 min over the 5 h aimed at. The hand-off views were
+built and every read-back check passed (Liberty views within 1.8 ps of the flat block at 262 slacks, per-corner
+SDCs within 0.01 ps at 324). Small side sessions of one to three
 threads (timing reads of the tree and global-route databases, a tree stage and a resize stage of the changes below,
 and a clean-clone ``make ci`` at 3 threads, which passed in 21 min 35 s) ran beside it; the router's own passes
 had the 12 threads to themselves except for the CI run during part of the second pass.
@@ -164,8 +167,9 @@ list: the 24-flop leaves did what they were for.
 
 The die stays at 48,372.9 um2 (goal at most 48,373). The netlist simulations passed on the routed netlist: all 16
 chains flushed, BIST in 5,178 to 5,179 cycles with a stuck bit in each of the 20 macros flagged for that macro
-alone, grant to ``dsp_valid`` in 3 cycles, and the four-state check. The worst paths, cell by cell, are in
-:doc:`rel-4-paths`.
+alone, grant to ``dsp_valid`` in 3 cycles, and the four-state check. The layout report on the record run's
+parasitics gives utilization counting halos of 55.67% against the 56% goal (56.43% in rel-3), and 7.94% SLVT
+cells. The worst paths, cell by cell, are in :doc:`rel-4-paths`.
 
 Causes and what changed for the next run
 ----------------------------------------

@@ -22,7 +22,10 @@ limit in the flow's SDC, commit 98ef190, and delay buffers ahead of clock gates 
 tree stage, commit c7d8a62); each was run on rel-4's databases up to its own stage only, not through routing. A
 release needs a record run of the chain that passes, then `make release` on the same build. The hand-off views
 (GDS, abstract LEF, late and early Liberty views, netlist, SPEF, stand-alone SDC per mode and corner, pin order and
-register map) are built and read back by `make handoff`; `doc/integration.rst` describes them.
+register map) of rel-4's layout were built and read back by the chain's `make handoff` on the record run's
+parasitics, and every check passed (Liberty views within 1.8 ps of the flat block at 262 compared slacks, per-corner
+SDCs within 0.01 ps at 324); `doc/integration.rst` describes them. The whole `make signoff` took 5 h 03 min, 3 min
+over the 5 h aimed at.
 
 **RTL freeze** is declared at commit 72855b3: a later RTL change needs a reason from a report, a review or a
 failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 311.04 x 155.52 um die, 2:1 at
@@ -43,8 +46,8 @@ die and core to it.
 | cells | plan 50,000, ceiling 100,000 | 56,816 after synthesis, 66,722 placed at the end (fill apart), 8,624 hold buffers at global route | rel-4, bd1c390, sign-off run | met |
 | scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the routed netlist | rel-4, bd1c390, `make signoff` (`make scan-sim`) | met |
 | outline (locked goal) | die at most 48,373 um2, 2:1 | 311.04 x 155.52 um, 48,372.9 um2; core 306.72 x 153.36 um | rel-4, bd1c390, sign-off run (`goals`) | met |
-| utilization counting halos | 56% | 56.43% | rel-3, 4d48130, `make layout-report` on the record run's parasitics | missed by 0.43 points, from the hold buffers; in `signoff/pending` |
-| SLVT share | at most 35% of cells | 7.28% of 71,186 logic cells | rel-3, 4d48130, `make layout-report` | met |
+| utilization counting halos | 56% | 55.67% | rel-4, bd1c390, `make layout-report` on the record run's parasitics | met |
+| SLVT share | at most 35% of cells | 7.94% of 66,651 logic cells | rel-4, bd1c390, `make layout-report` | met |
 | static IR drop | 2% per rail | 1.76% VSS (12.3 mV), 1.45% VDD, at the bumps of `signoff/hqs.power.toml` | rel-4, bd1c390, sign-off run | met, 0.24 points of margin |
 | power | none set | 70.85 mW at TT on the bench's workload, 55.63 of it in the macros | rel-4, bd1c390, sign-off run | reported |
 | port-register skew | within the sign-off bar (58.8 ps at SS) | 48.8 ps, no port register over | rel-4, bd1c390, sign-off run | met, 10.0 ps of margin |
@@ -56,7 +59,7 @@ die and core to it.
 | coverage | 90% lines and branches | 99.24% lines, 99.05% branches | rel-4, bd1c390, sign-off run | met |
 | DRC, LVS, antennas, routing | clean | pass: 0 router violations, no judged DRC marker (48,051 markers in rules that stock blocks break too are not judged by sign-off), no LVS short or open (no device extraction: the kit has no LVS deck); antennas: the kit has no rules, and the router's check found none | rel-4, bd1c390, sign-off run | met |
 | detailed route time | within the 5 h chain | 2 h 53 min at 12 threads, 34.1 GB peak (rel-3: 3 h 01 min) | rel-4, bd1c390, `make signoff` | within the chain |
-| whole chain from a clean checkout | 5 h | 4 h 22 min to the GDS, 4 h 46 min to the end of the sign-off run, then the layout report and hand-off views | rel-4, bd1c390, `make signoff SIGNOFF_ARGS=--record` | met |
+| whole chain from a clean checkout | 5 h | 5 h 03 min: the GDS at 4 h 22 min, the sign-off run to 4 h 46 min, then the layout report, the read routes and the hand-off views, with side sessions of 1 to 3 threads beside it | rel-4, bd1c390, `make signoff SIGNOFF_ARGS=--record` | missed by 3 min |
 
 Runs and their records are in `runs/`.
 
