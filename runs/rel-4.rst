@@ -65,8 +65,10 @@ the block holds 8,624 hold buffers against rel-3's 13,567 (rel-1: 7,754), and 66
 
 Setup repair did not reach its aim: the tree stage ended at -2.06 ps and global route at -5.74 ps, at the enable
 of clock gate ``u_axi_front.g_hold[1].u_gate.u_icg``. That enable comes from ``axi_wvalid`` in the same cycle,
-through four SLVT cells and 68 um of wire to a gate that sits 300 ps early in the tree (the root of its gated
-branch), and the wire's 77 ps of slew costs 78 ps of setup time in the ICGx1. Global route had no overflow
+through four SLVT cells and 68 um of wire (Manhattan distance from its driver) to a gate whose clock pin, at the
+root of its gated branch, sees the clock 278 ps after the source at SS, against a register mean of about 520 to 545
+ps; the wire's 77 ps of slew costs 78 ps of setup time in the ICGx1 (read with placement parasitics on the
+global-route database). Global route had no overflow
 (23.45% of the resources in use).
 
 Detailed route
@@ -189,11 +191,12 @@ Causes and what changed for the next run
 - **Setup margin.** The worst setup path is the same gate's enable. The gate delay above also moves the gate's
   clock pin later: in the tree-stage run, both gates' enables left the setup list, and the worst setup became
   ``u_axi_front.stage_bad[0]`` (an input path of 17 SLVT cells from ``axi_wstrb``).
-- Reading the flow's port budgets: the budgets count from the register clock pin whose arrival is nearest the
-  mean over all corners loaded. In the flow's two-corner sessions that pin's arrival at SS stood up to 35 ps from
-  the SS mean (578.6 against 543.1 ps on rel-4's global-route database), and the sign-off run's pin stood at
-  553.9 against a mean of 519.7 ps. So input and output paths shift by that much between the flow's reading and
-  sign-off's. Not repaired in this run.
+- Reading the port budgets: they count from one register clock pin chosen near the mean arrival. In the sign-off
+  report that pin's arrival at SS is 553.9 ps, 34.3 ps after the mean of 519.6 ps that the layout report gives,
+  so every input path has that much less time than a budget counted from the mean would leave. Which pin is
+  chosen can change from one layout to the next, and every port path's slack moves with it; rel-3's worst setup
+  was not a port path, rel-4's is. How far the flow's own choice stood from the mean was not measured in the
+  flow's sessions.
 
 A flavor-swap fix for the enable was tried in a side session on the global-route database, with placement parasitics, and rejected: the
 gate as ICGx1 L met its enable with 58 ps to spare, but its clock-to-GCLK delay fell so far that the gated
