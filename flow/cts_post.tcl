@@ -14,15 +14,13 @@ estimate_parasitics -placement
 # setup by 5.7 ps at global route. Each clock gate above an early port register gets a delay buffer ahead of its
 # clock pin here, before timing repair, slowed down the ladder while its earliest port register is early and its
 # latest stays inside the window, both less HQS_TREE_SKEW_GUARD ps (flow/eco_skew.tcl, the post-route round's
-# procedure). Timing repair then sees the final clock arrivals, and the budgets are read again, since the mean
-# arrival that they count from moves.
+# procedure). Timing repair then sees the final clock arrivals, and where a buffer went in, the budgets are read
+# again, since the mean arrival that they count from moves.
 source $::env(HQS_FLOW)/eco_skew.tcl
-set period [get_property [get_clocks clk] period]
-hqs_port_skew_repair clk {axi_* dsp_* cpl_*} slow [expr {0.05 * $period * 1e-12}] \
-    [expr {$::env(HQS_TREE_SKEW_GUARD) * 1e-12}] \
-    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-source $::env(HQS_MODE_SDC)
-estimate_parasitics -placement
+if {[dict size [hqs_core_port_skew_repair $::env(HQS_TREE_SKEW_GUARD)]]} {
+    source $::env(HQS_MODE_SDC)
+    estimate_parasitics -placement
+}
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

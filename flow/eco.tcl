@@ -35,9 +35,7 @@ source $::env(HQS_FLOW)/eco_skew.tcl
 set period [get_property [get_clocks clk] period]
 puts "eco: clk period $period"
 if {"skew" in $steps} {
-    hqs_port_skew_repair clk {axi_* dsp_* cpl_*} slow [expr {0.05 * $period * 1e-12}] \
-        [expr {$::env(HQS_ECO_SKEW_GUARD) * 1e-12}] \
-        {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    hqs_core_port_skew_repair $::env(HQS_ECO_SKEW_GUARD)
 }
 if {"design" in $steps} {
     repair_design -slew_margin $::env(HQS_ECO_SLEW_MARGIN) -cap_margin $::env(HQS_ECO_SLEW_MARGIN)

@@ -192,3 +192,13 @@ proc hqs_port_skew_repair {clock patterns corner window guard ladder} {
     hqs_port_skew_report $clock $patterns $window
     return $added
 }
+
+# The core clock's port-register skew repair: the port paths of the AXI, dispatch and completion interfaces, the
+# sign-off window of 5% of the period at the slow corner, a guard band in ps, and the ladder from the tree's own
+# buffer to the slowest delay cell. The tree stage (flow/cts_post.tcl) and the ECO round (flow/eco.tcl) call it.
+proc hqs_core_port_skew_repair {guard_ps} {
+    set period [get_property [get_clocks clk] period]
+    return [hqs_port_skew_repair clk {axi_* dsp_* cpl_*} slow [expr {0.05 * $period * 1e-12}] \
+        [expr {$guard_ps * 1e-12}] \
+        {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+}
