@@ -235,7 +235,13 @@ is not known. The release chain has no ECO route.
 L, R and SL cells of one size share one layout, so no wire moves and no routing follows. It moves the first
 buffer levels below a clock gate with early port registers from L to R until the earliest is inside the window
 less the guard band, the drivers of nets over the slew limit to SL, and the combinational cells of the paths
-under the setup margin to SL, 20 paths a round; it checks that no cell was added, removed or changed footprint.
+under the setup margin to SL, 20 paths a round, and last the combinational cells of the paths under the hold
+margin one flavor slower (SL to L, L to R), 50 paths a round, only where the cell's own setup slack is at least
+``ECO_HOLD_SETUP_ROOM`` (25 ps) and undoing a round that takes setup below the smaller of its margin and its
+value before; it checks that no cell was added, removed or changed footprint. On rel-4's routed database and
+parasitics (a session of its own, not part of rel-4) the hold step took the round's worst hold from -5.75 to
+-3.02 ps with 79 cells and left setup at +7.51 ps: the worst path, from ``axi_wdata`` through an input buffer and
+a hold buffer already at R, needs new cells.
 On route-3 (run eco-1) it took setup from -16.2 to +11.5 ps and port-register skew from 66.0 to 51.9 ps with
 100 cells, and the whole sign-off then left only the slew of one wire-bound net open.
 

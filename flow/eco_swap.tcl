@@ -7,7 +7,9 @@
 # - slew: the driver of each net over its slew limit goes to its SL flavor;
 # - clock-pin slew: the driver of each register clock pin over a threshold goes to its SL flavor;
 # - setup: the combinational cells of the paths under the setup margin go to SL, 20 paths a round;
-# - hold: at the end it is only reported, since a hold repair needs new cells.
+# - hold: the data-path cells of the paths under the hold margin go one flavor slower (SL to L, L to R), where
+#   their own setup slack allows it; a round that takes setup below its floor is undone. A path that this does
+#   not mend needs new cells, which this round cannot add.
 # Any swap whose new master has another footprint is an error, and so is any cell added, removed or moved.
 source $::env(SCRIPTS_DIR)/load.tcl
 # It starts from the router's database, whose wires the parasitics were extracted from, so that the round gives
@@ -184,6 +186,61 @@ proc hqs_setup_swaps {margin rounds} {
     puts [format "eco-swap: setup after the swaps: worst %.2f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
 hqs_setup_swaps $::env(HQS_ECO_SETUP_MARGIN) 8
+
+# HOLD
+# Every combinational cell on the paths under the hold margin (fast corner, 50 paths a round) goes one flavor
+# slower: SL to L, L to R, the same footprint, so no wire moves. Registers, clock gates and clock-tree cells keep
+# theirs. A cell goes only where the worst setup slack through its output at the slow corner is at least
+# setup_room ps, about twice what one flavor step adds to a small cell there. After each round the worst setup
+# slack must stay at or above the smaller of the setup margin and its value before the round; otherwise the
+# round's swaps are undone and the step ends.
+proc hqs_slower_flavor {master} {
+    if {[string match *_SL $master]} { return [hqs_flavor $master L] }
+    if {[string match *_L $master]} { return [hqs_flavor $master R] }
+    return ""
+}
+proc hqs_hold_swaps {margin setup_margin setup_room rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set whs [expr {[sta::worst_slack_cmd min] * 1e12}]
+        set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+        if {$whs >= $margin} break
+        sta::redirect_string_begin
+        report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max $margin -digits 4
+        set text [sta::redirect_string_end]
+        set cells {}
+        set held 0
+        foreach line [split $text "\n"] {
+            if {![regexp {^\s+[-0-9.]+\s+[-0-9.]+\s+[\^v]\s+(\S+)/([A-Za-z0-9]+)\s+\((\S+)\)} $line -> inst pin master]} continue
+            if {[dict exists $cells $inst]} continue
+            if {[string match clkbuf* $inst] || [string match clkload* $inst]} continue
+            if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} continue
+            set slower [hqs_slower_flavor $master]
+            if {$slower eq ""} continue
+            set room 1.0
+            foreach out [get_pins -of_objects [get_cells $inst] -filter "direction == output"] {
+                set room [expr {min($room, [get_property $out slack_max])}]
+            }
+            if {$room * 1e12 < $setup_room} {
+                incr held
+                continue
+            }
+            dict set cells $inst [list $master $slower]
+        }
+        puts [format "eco-swap: hold round %d: worst hold %.2f ps, setup %.2f ps; %d cells one flavor slower, %d held by their setup slack" \
+            $round $whs $wns [dict size $cells] $held]
+        if {![dict size $cells]} break
+        dict for {inst pair} $cells { hqs_swap $inst [lindex $pair 1] }
+        set after [expr {[sta::worst_slack_cmd max] * 1e12}]
+        if {$after < min($wns, $setup_margin)} {
+            dict for {inst pair} $cells { hqs_swap $inst [lindex $pair 0] }
+            puts [format "eco-swap: hold round %d undone: setup would fall to %.2f ps" $round $after]
+            break
+        }
+    }
+    puts [format "eco-swap: hold after the swaps: worst %.2f ps, setup %.2f ps" \
+        [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+hqs_hold_swaps $::env(HQS_ECO_HOLD_MARGIN) $::env(HQS_ECO_SETUP_MARGIN) $::env(HQS_ECO_HOLD_SETUP_ROOM) 8
 
 # FOOTPRINTS
 set changed 0

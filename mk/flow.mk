@@ -77,6 +77,8 @@ ECO_SLEW_MARGIN ?= 5
 ECO_SKEW_GUARD ?= 6
 # Clock-pin slew threshold of the swap round at the slow corner, in ps (flow/eco_swap.tcl)
 ECO_CLOCK_SLEW ?= 68
+# Setup slack in ps that a cell's output needs before the swap round's hold step makes it one flavor slower
+ECO_HOLD_SETUP_ROOM ?= 25
 ECO_DRY ?= 0
 # ECO_ROUTE=steps routes the changed nets one router pass at a time (flow/eco_route.tcl), with at most
 # ECO_ROUTE_PASSES passes around the markers after the incremental one.
@@ -102,6 +104,7 @@ eco: eco-round
 eco-swap-round: eco-spef
 	$(FLOW_MAKE) HQS_ECO_SPEF=$(ECO_SPEF) HQS_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		HQS_ECO_SKEW_GUARD=$(ECO_SKEW_GUARD) HQS_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+		HQS_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HQS_ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) \
 		RUN_SCRIPT=$(ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap run
 
 eco-swap: eco-swap-round

@@ -76,7 +76,7 @@ Tools needed: the `signoff` command, OpenROAD-flow-scripts (`FLOW_HOME`) with th
 | `make model`, `make model-selftest` | the Murphi models of the ring protocol and of the pipeline |
 | `make sim` | the testbench runs outside sign-off |
 | `make xprop`, `make xprop-selftest` | Icarus four-state check of the synthesized netlist |
-| `make eco-swap` | flavor swaps alone on the routed database (port-register skew, slew drivers, setup), no wire moved, then the finish stages again |
+| `make eco-swap` | flavor swaps alone on the routed database (port-register skew, slew drivers, setup, then hold one flavor slower where setup allows), no wire moved, then the finish stages again |
 | `make eco` | a repair round on the routed database (port-register skew, slew, setup and hold, against its own extraction), the changed nets routed again, then the finish stages again; `ECO_DRY=1 make eco-round` stops before routing; `ECO_ROUTE=steps` routes one router pass at a time |
 | `make eco-split` | the flavor swaps, then a buffer on each net still over its slew limit, only the changed nets routed again (one incremental router pass, then marker passes), then the finish stages; run eco-2, not in the release chain |
 | `make scan-sim`, `gates-sim`, `layout-report` | the own checks on the final netlist and layout: every chain flushed, BIST with a stuck bit in each macro and the grant to `dsp_valid` latency, utilization, SLVT share, port-register arrivals and clock slew; each has a `-selftest` |
