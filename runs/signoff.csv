@@ -2,16 +2,16 @@ name,figure,value
 hqs,bench_bist_cycles,5172
 hqs,bench_dispatch_mpps,425.17
 hqs,bench_push_mpps,425.17
-hqs,cell_area_um2,8776.85
+hqs,cell_area_um2,8735.85
 hqs,core_area_um2,47038.6
 hqs,die_area_um2,48372.9
 hqs,excepted_endpoints,9460
 hqs,exceptions,14
-hqs,hold_slack_ns,-0.00446
+hqs,hold_slack_ns,0.008233
 hqs,max_delays_ns,1.176
 hqs,period_ns,1.176
-hqs,power_mw,70.8507
-hqs,setup_slack_ns,0.004418
+hqs,power_mw,70.7165
+hqs,setup_slack_ns,0.01616
 hqs,synth_cells,56816
 hqs,timed_endpoints,55031
-hqs,wire_length_um,750946
+hqs,wire_length_um,749344
