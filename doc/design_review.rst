@@ -101,7 +101,8 @@ The last column gives the testbench run, model or flow run that covers each find
        Macro clocks gated to access cycles. The locked figure stays, and the documents call the analysis
        conservative.
      - drop analysis on the floorplan with the grid, then the power and drop checks on the routed database
-     - estimate on the floorplan 1.33% (run place-1); routed: 1.76% on VSS and 1.38% on VDD (run rel-2)
+     - estimate on the floorplan 1.33% (run place-1); routed: 1.76% on VSS and 1.38% on VDD (run rel-2); 1.76% on
+       VSS and 1.38% on VDD on the signed-off layout (run rel-5)
    * - R10
      - The cells setting. Sign-off reads ``cells`` as the planned size and allows 1.5 times it, so 100,000 admits
        150,000.
@@ -119,7 +120,8 @@ The last column gives the testbench run, model or flow run that covers each find
        the routed netlist.
      - bist run, latency run, latency script on the routed netlist
      - bench asserts 8 or 9 cycles (6055ca7); grant to ``dsp_valid`` 3 cycles on the routed netlist, BIST 5,179
-       cycles (run rel-2, ``make gates-sim``)
+       cycles (run rel-2, ``make gates-sim``); the same on the signed-off layout, BIST 5,178 to 5,179 cycles (run
+       rel-5)
    * - R12
      - Macro orientation. Bank 0 needs its read outputs at the top (MX) and the west macro of each pair its pins
        on the east (MY), so four store macros need R180, which "mirrored only" forbids.
@@ -128,7 +130,8 @@ The last column gives the testbench run, model or flow run that covers each find
      - CI floorplan check, route length from each macro's read outputs to the read data register
      - CI floorplan check passed (run place-2); read routes of 58 to 101 um on average, 132 um at most, with 243 ps
        of setup slack into the read data register (run rel-2, ``make read-routes``, Floorplan and power grid,
-       section Store)
+       section Store); on the signed-off layout 55 to 99 um on average and 124 um at most (run rel-5, ``make
+       read-routes``)
    * - R13
      - Scan chain capacity. The ``pclk`` flops form their own short chain, so the ``clk`` flops have 15 chains
        of 700, 10,500 places, and the margin was not stated.

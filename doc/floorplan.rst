@@ -160,7 +160,9 @@ The tree stage runs the platform's tree builder with hooks before and after it:
   builder left rel-4's 518 port registers under the two AXI write-data gates up to 82.8 ps early at SS, and those
   gates' clock pins so early that their enables, which come from ``axi_wvalid`` in the same cycle, missed setup
   at global route. In a tree stage run on rel-4's placement beside its route (not routed), each of the two gates
-  got an HB2xp67 ahead of it, the port skew at SS fell to 44.9 ps and both enables left the setup list;
+  got an HB2xp67 ahead of it, the port skew at SS fell to 44.9 ps and both enables left the setup list. In run
+  rel-5 the builder left the port registers at most 37.7 ps early, inside the window less the guard, and the
+  step inserted nothing;
 - then setup and hold repair with their margins, and legalization.
 
 Hold buffers
@@ -186,7 +188,8 @@ paths into a macro: the flow's SDC gives the 22 macro clock pins 20 ps more hold
 the clock's own setup uncertainty, since a pin's uncertainty replaces the clock's (``constraints/hqs_flow.sdc``,
 section MACRO HOLD MARGIN; the sign-off modes do not read it). On rel-3's tree database this moved the hold slack
 at a store write-data pin from 51.25 to 31.25 ps, with its setup slack 317.50 ps both times. The global-route
-database of rel-4 holds 8,624 hold buffers.
+database of rel-4 holds 8,624 hold buffers, and rel-5's 8,092; rel-5's worst hold at sign-off is 8.2 ps at FF,
+between two dispatch registers.
 
 Repair after routing
 --------------------
@@ -241,7 +244,9 @@ margin one flavor slower (SL to L, L to R), 50 paths a round, only where the cel
 value before; it checks that no cell was added, removed or changed footprint. On rel-4's routed database and
 parasitics (a session of its own, not part of rel-4) the hold step took the round's worst hold from -5.75 to
 -3.02 ps with 79 cells and left setup at +7.51 ps: the worst path, from ``axi_wdata`` through an input buffer and
-a hold buffer already at R, needs new cells.
+a hold buffer already at R, needs new cells. In run rel-5 it made 86 cells one flavor slower, taking the round's
+worst hold from -6.68 to -1.19 ps on paths into store macros' write data, where the flow's SDC aims 20 ps above
+sign-off.
 On route-3 (run eco-1) it took setup from -16.2 to +11.5 ps and port-register skew from 66.0 to 51.9 ps with
 100 cells, and the whole sign-off then left only the slew of one wire-bound net open.
 

@@ -7,10 +7,12 @@ its APB slave at 100 MHz on ``pclk``. Producers reach it over AXI4 from the sout
 to its north, and APB and test control come in from the west. The ports and registers are specified in the
 Interface specification, and the design behind them in the Design plan.
 
-The block is not signed off yet. The latest complete run is rel-4 (a clean checkout of commit bd1c390 on the RTL
-frozen at 72855b3), whose sign-off failed on the slew at the sinks of one 103-pin logic net and on hold at a few
-write-data port registers, and passed the other groups. Each
-measured figure below is in a table that names its run, so that a later run can replace it in place.
+The latest complete run is rel-5 (a clean checkout of commit acda940, with the swap round of 2bd34dc, on the RTL
+frozen at 72855b3). Every slew, capacitance, setup and hold item of its sign-off passed in every mode and
+corner; its own verdict was SIGNOFF FAIL only because the pending list still held two rows for rel-4's misses.
+With the rows removed, the same sign-off ran again on the same build with ``--record``; its verdict is in the
+table below. Each measured figure below is in a table that names its run, so that a later run can replace it in
+place.
 
 .. list-table::
    :header-rows: 1
@@ -21,22 +23,22 @@ measured figure below is in a table that names its run, so that a later run can 
      - run
    * - die
      - 311.04 x 155.52 um (48,372.9 um2), fixed at RTL freeze
-     - rel-4
+     - rel-5
    * - core
      - 306.72 x 153.36 um, 2.16 um in from the east and west edges and 1.08 um from the north and south edges
-     - rel-4
+     - rel-5
    * - standard cells
-     - 66,722 placed, fill apart
-     - rel-4
+     - 66,648 placed, fill apart
+     - rel-5
    * - utilization counting halos
-     - 55.67% (goal 56%)
-     - rel-4
+     - 55.58% (goal 56%)
+     - rel-5
    * - SLVT share
-     - 7.94% of 66,651 logic cells (limit 35%)
-     - rel-4
+     - 7.77% of 66,577 logic cells (limit 35%)
+     - rel-5
    * - sign-off verdict
-     - SIGNOFF FAIL, 25 groups passed, slack (hold) and electrical (slew) failed
-     - rel-4
+     - SIGNOFF PASS, 27 groups (record run); release run SIGNOFF PASS, 28 groups; release 1.0 is commit 7b405c7
+     - rel-5
 
 Hand-off views
 --------------
@@ -91,9 +93,9 @@ The build fails when a view does not load or does not agree with the layout or w
      -
 
 Every check was seen to fail on a damaged copy of its view (``make handoff-selftest`` and
-``make handoff-timing-selftest``). The views of rel-4's layout were built by the chain's ``make handoff`` on the parasitics of
-its record run, and every read-back check passed: the Liberty views came within 1.8 ps of the flat block at 262
-compared slacks, and the per-corner SDCs within 0.01 ps at 324.
+``make handoff-timing-selftest``). The views of rel-5's layout were built by the chain's ``make handoff`` on the parasitics of
+its sign-off run, and every read-back check passed: the Liberty views came within 1.53 ps of the flat block at
+262 compared slacks, and the per-corner SDCs within 0.01 ps at 324.
 
 Some rules for using the views:
 
@@ -170,17 +172,17 @@ neighbours with that mean arrival.
      - value
      - run
    * - mean ``clk`` arrival at the registers
-     - 519.7 ps at SS, 385.7 ps at TT, 311.3 ps at FF
-     - rel-4
+     - 478.2 ps at SS, 355.1 ps at TT, 287.4 ps at FF
+     - rel-5
    * - mean ``pclk`` arrival at the registers
-     - 141.9 ps at SS, 102.8 ps at TT, 81.2 ps at FF
-     - rel-4
+     - 141.9 ps at SS, 102.7 ps at TT, 81.1 ps at FF
+     - rel-5
    * - port registers of ``clk`` against the mean, SS
-     - 48.8 ps at worst, limit 58.8 ps (5% of the period)
-     - rel-4
+     - 47.1 ps at worst, limit 58.8 ps (5% of the period)
+     - rel-5
    * - slew at a register clock pin, TT
-     - 43.69 ps at worst, limit 60 ps
-     - rel-4
+     - 46.37 ps at worst, limit 60 ps
+     - rel-5
 
 Resets
 ------
@@ -352,12 +354,11 @@ in each mode and corner (``build/handoff/check.txt``).
      - worst
      - run
    * - setup at SS
-     - +4.4 ps ``func``, +4.5 ps ``bist``, +279.2 ps ``shift``
-     - rel-4
+     - +16.2 ps ``func`` and ``bist``, +295.8 ps ``shift``
+     - rel-5
    * - hold at TT and FF
-     - -4.46 ps at TT and -3.97 ps at FF in ``func`` and ``shift``, -2.74 / -3.91 ps in ``bist``, at write-data port
-       registers from ``axi_wdata`` (a listed miss)
-     - rel-4
+     - +20.9 ps at TT and +8.2 ps at FF in ``func`` and ``shift``, +22.6 / +8.2 ps in ``bist``
+     - rel-5
 
 Power
 -----
@@ -416,21 +417,21 @@ The drop analysis assumed the GPU's bumps below. The bump points are written fro
      - value
      - run
    * - static drop, VSS
-     - 1.76% (12.3 mV), at the west descriptor macro
-     - rel-4
+     - 1.76% (12.3 mV), at the west descriptor macro ``u_descriptors.g_word[1]``
+     - rel-5
    * - static drop, VDD
-     - 1.45% (10.2 mV), at a clock buffer at (174.3, 129.3) um
-     - rel-4
+     - 1.38% (9.6 mV), at the same macro
+     - rel-5
    * - power at TT, bench workload
-     - 70.85 mW, 55.63 mW of it in the macros
-     - rel-4
+     - 70.72 mW, 55.63 mW of it in the macros
+     - rel-5
    * - dynamic drop
      - not measured
      -
 
 The limit is 2% per rail, and the block's figure takes the bumps as ideal sources. The drop of the package and
-the bumps adds to it, so the 2% is shared between the top and the block. With rel-4's figures the top has at
-most 0.24 points on VSS and 0.55 points on VDD. A copy placed so that the GPU's bumps fall elsewhere over it,
+the bumps adds to it, so the 2% is shared between the top and the block. With rel-5's figures the top has at
+most 0.24 points on VSS and 0.62 points on VDD. A copy placed so that the GPU's bumps fall elsewhere over it,
 or in another orientation, is fed at other points, and its drop has to be analysed again.
 
 Scan
@@ -452,13 +453,13 @@ flops left out.
      - run
    * - chain lengths
      - 128 to 541 flops, each flushed by a shift simulation of the routed netlist
-     - rel-4
+     - rel-5
    * - setup in ``shift`` at SS
-     - +279.2 ps
-     - rel-4
+     - +295.8 ps
+     - rel-5
    * - hold in ``shift`` at FF
-     - -3.97 ps, at write-data port registers from ``axi_wdata`` (a listed miss)
-     - rel-4
+     - +8.2 ps
+     - rel-5
 
 ``scan_en`` and ``test_mode`` are held at 0 in functional use. In shift both are 1. ``scan_en`` selects the scan
 input of each flop and opens all clock gates through their test enables. ``test_mode`` holds the macros' chip
@@ -509,16 +510,16 @@ counted in CPL_ERR.
      - run
    * - cycles of a pass, RTL testbench
      - 5,172 (limit under 50,000)
-     - rel-4
+     - rel-5
    * - cycles of a pass, routed netlist without delays
      - 5,178 to 5,179, about 6.1 us at 850 MHz
-     - rel-4
+     - rel-5
    * - stuck bit flagged for its macro alone
      - 20 of 20 macros, RTL and routed netlist
-     - rel-4
+     - rel-5
    * - ``bist`` mode at SS and FF
-     - setup +4.5 ps, hold -3.91 ps at FF (a listed miss, at write-data port registers)
-     - rel-4
+     - setup +16.2 ps, hold +8.2 ps at FF
+     - rel-5
 
 Over and around the block
 -------------------------
@@ -545,7 +546,7 @@ partial placement blockages. They are inside the outline and need nothing from t
 Open items
 ----------
 
-The rel-4 sign-off passed all groups but two. Its misses and thin margins:
+The rel-5 sign-off met every group. Its thinnest margins:
 
 .. list-table::
    :header-rows: 1
@@ -556,46 +557,42 @@ The rel-4 sign-off passed all groups but two. Its misses and thin margins:
      - limit
      - run
      - state
-   * - slew at 31 to 42 sinks of one 103-pin logic net (``net12989``), in all three modes
-     - 0.3313 ns at SS, 0.3516 ns at FF
-     - 0.32 ns
-     - rel-4
-     - missed
-   * - hold at 3 to 6 write-data port registers of ``u_axi_front``, from ``axi_wdata``
-     - -4.46 ps at TT, -3.97 ps at FF
+   * - hold at FF
+     - +8.2 ps, between two dispatch hold registers
      - 0 ps
-     - rel-4
-     - missed
+     - rel-5
+     - met
    * - setup at SS
-     - +4.4 ps, at the enable of a write-data clock gate from ``axi_wvalid``
+     - +16.2 ps, from a store macro's read data to a queue-state eligibility register
      - 0 ps
-     - rel-4
-     - met, thin
+     - rel-5
+     - met
    * - port-register skew at SS
-     - 48.8 ps
+     - 47.1 ps
      - 58.8 ps
-     - rel-4
-     - met, 10.0 ps left
+     - rel-5
+     - met, 11.7 ps left
+   * - slew at SS
+     - 0.2987 ns
+     - 0.32 ns
+     - rel-5
+     - met, 21.3 ps left
    * - static drop, VSS
      - 1.76%
      - 2%
-     - rel-4
+     - rel-5
      - met, 0.24 points left for the top
 
-The slew miss is a net that repair before routing split by length but not by fanout, and that the router strung
-out; the hold miss was left by the post-route round that moved the write-data port registers into the skew
-window. The flow now limits nets to 32 sinks and delays clock gates with early port registers before timing
-repair; neither change has been routed yet. An integrator who times the write-data inputs against these views
-sees the hold miss as it stands.
+Flat timing of a block inside a top can read hold a few picoseconds worse than the block alone; the block's
+8.2 ps at FF is the margin that the top has for that and for its own clock alignment to the mean arrival.
 
 What has not been checked or is not signed off:
 
-- The block as a whole. rel-4 ended with SIGNOFF FAIL, and the earlier SIGNOFF PASS (run eco-2) was on a larger
-  die and is superseded.
-- A release run. A release compares its figures with a committed record, so it needs a record run that passes
-  first; rel-4's record run failed, and no run with ``--release`` was made.
+- The chain's own verdict. The ``make signoff`` of rel-5 ended in SIGNOFF FAIL on two stale pending rows alone;
+  the PASS comes from the same sign-off run again on the same build with the rows removed, and from the release
+  run after it.
 - The macros. They are the kit's fake memories, with typical-only timing, assumed power and no layout.
-- DRC. 48,051 markers in rules that stock blocks also break were not judged (rel-4); rel-3's run drew 103 of the
+- DRC. 47,412 markers in rules that stock blocks also break were not judged (rel-5); rel-3's run drew 103 of the
   die's 512 windows.
 - LVS. Only shorts and opens were checked, since the kit has no LVS deck for device extraction.
 - Antennas. The kit has no antenna rules, and the router's check found no violation.

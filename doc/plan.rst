@@ -1015,5 +1015,10 @@ from a clean checkout of commit bd1c390 (run rel-4) met that slew, and failed on
 large net (0.3516 ns at FF, a BUFx10 to 103 pins) and on hold at a few write-data port registers (-4.46 ps at
 TT), which the post-route round left short while it brought them inside the port-register skew window. A fanout
 limit of 32 in the flow's SDC and delay buffers ahead of clock gates with early port registers at the tree stage
-address both before routing, and have not been routed yet. The block is not signed off, and release 1.0 is not
-made. The figures above this section are the plan's estimates, and the measured ones are in the run records.
+address both before routing. With both, and a hold step in the post-route round that makes cells on paths under
+the hold margin one flavor slower where setup allows, the chain from a clean checkout of commit acda940 (run
+rel-5, the round's step pulled in from 2bd34dc before the round ran) met every slew, capacitance, setup and hold
+item: setup +16.2 ps, hold +8.2 ps at FF, slew 0.2987 ns. Its sign-off failed only on the two pending rows left
+from rel-4; with them removed, the same sign-off on the same build gave SIGNOFF PASS in all three modes.
+The release run (``make release``, ``signoff run --release`` on that layout at commit 7b405c7) gave SIGNOFF PASS
+with 28 groups, the record group 18 of 18 against the committed record: release 1.0 is commit 7b405c7. The figures above this section are the plan's estimates, and the measured ones are in the run records.

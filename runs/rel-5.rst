@@ -206,3 +206,18 @@ Open after this run
 - The scan-enable leaves of at most 24 flops stay beside the general 32-sink limit; this run does not show
   whether the leaves alone would now meet the slew limit without the grouping, and no run has tested it.
 - The read-back markers of eco-2 stay unexplained; the chain has no ECO route.
+
+Release run
+-----------
+
+After ``runs/signoff.csv`` was committed (7b405c7) and pulled into the clone, ``make release`` ran
+``signoff run signoff/hqs.toml -j 12 --release --out build/signoff-release/hqs`` on the same layout, 02:18 to
+02:49 (31:19), beside a clean-clone ``make ci`` at 3 threads, which passed in 22 min 33 s:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hqs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 is commit 7b405c7. The lock group reads as not applicable in the clone; ``signoff lock`` in the
+project's working folder passed.

@@ -202,3 +202,15 @@ router's, and DRC is not run until a GDS exists.
      - 0 router violations; DRC and LVS pass
      - 66,722 cells, 8,777 um2 of cells
      - :doc:`rel-4`
+   * - rel-5
+     - acda940, clean clone, ``make signoff SIGNOFF_ARGS=--record`` (swap round of 2bd34dc, pulled in during
+       detailed route), then the sign-off with ``--record`` again after 4361bdc emptied the pending list
+     - GDS and two sign-off runs: the chain's failed only on rel-4's two pending rows, every slew, capacitance,
+       setup and hold item met; the second gave SIGNOFF PASS (27 groups)
+     - +16.2 (SS, func, extracted)
+     - 0
+     - +8.2 ps at FF
+     - 0 at global route
+     - 0 router violations; DRC and LVS pass
+     - 66,648 cells, 8,736 um2 of cells
+     - :doc:`rel-5`

@@ -8,24 +8,22 @@ macros are reached over APB. The block is one flat ASAP7 level at 850 MHz with `
 
 ![routed layout](runs/hqs_routed.png)
 
-**Status: not signed off. Release 1.0 is not made.** The release chain at commit bd1c390 ran from a clean
-checkout (run rel-4): `make signoff SIGNOFF_ARGS=--record` took the frozen RTL to a routed, filled GDS on the frozen
-outline (a 311.04 x 155.52 um die, 48,372.9 um2 against the locked goal of at most 48,373) in 4 h 22 min, and its
-sign-off run in all three modes at SS, TT and FF ended in SIGNOFF FAIL on two classes, both listed in
-`signoff/pending`: the slew at 31 to 42 sinks of one 103-pin logic net (0.3516 ns at FF against 0.32), which the
-route strung out as it had rel-3's scan-enable leaf, and hold at 3 to 6 write-data port registers (-4.46 ps at TT),
-left short by the post-route round that brought those registers inside the port-register skew window. rel-3's
-scan-enable miss is gone (24-flop leaves), and with the hold margin aimed at the macros the block has 8,624 hold
-buffers against 13,567. Every other group passes, and so do the own checks on the routed netlist. Setup has
-4.4 ps of margin. Two flow changes made after the run address the two misses before routing (a 32-sink fanout
-limit in the flow's SDC, commit 98ef190, and delay buffers ahead of clock gates with early port registers at the
-tree stage, commit c7d8a62); each was run on rel-4's databases up to its own stage only, not through routing. A
-release needs a record run of the chain that passes, then `make release` on the same build. The hand-off views
-(GDS, abstract LEF, late and early Liberty views, netlist, SPEF, stand-alone SDC per mode and corner, pin order and
-register map) of rel-4's layout were built and read back by the chain's `make handoff` on the record run's
-parasitics, and every check passed (Liberty views within 1.8 ps of the flat block at 262 compared slacks, per-corner
-SDCs within 0.01 ps at 324); `doc/integration.rst` describes them. The whole `make signoff` took 5 h 03 min, 3 min
-over the 5 h aimed at.
+**Status: signed off. Release 1.0 is commit 7b405c7** (run rel-5 and its release run: `make release` on the layout of rel-5 at that commit gave SIGNOFF PASS, 28 groups passed, the record group 18 of 18 against `runs/signoff.csv`). The release chain ran from a clean
+checkout of commit acda940 (run rel-5; the swap round's hold step of commit 2bd34dc was pulled in during detailed
+routing, before the swap round, the first stage that reads it): `make signoff SIGNOFF_ARGS=--record` took the
+frozen RTL to a routed, filled GDS on the frozen outline (a 311.04 x 155.52 um die, 48,372.9 um2 against the
+locked goal of at most 48,373) in 4 h 09 min. Its sign-off run passed every slew, capacitance, setup and hold
+item in all three modes at SS, TT and FF, and failed only on the two rows that `signoff/pending` still held for
+rel-4's misses; with the rows removed (commit 4361bdc) the same sign-off on the same build gave **SIGNOFF PASS**
+(27 groups passed) and wrote `runs/signoff.csv`. Setup has 16.2 ps of margin, hold 8.2 ps at FF, slew 21.3 ps.
+rel-4's two misses were closed at their causes before routing: a 32-sink fanout limit in the flow's SDC, and
+delay ahead of clock gates with early port registers at the tree stage (which this layout did not need: the
+tree left the port registers 37.7 ps early, inside the window). The own checks on the routed netlist pass, and
+the hand-off views (GDS, abstract LEF, late and early Liberty views, netlist, SPEF, stand-alone SDC per mode and
+corner, pin order and register map) were built by the chain's `make handoff` and read back (Liberty views within
+1.53 ps of the flat block at 262 compared slacks, per-corner SDCs within 0.01 ps at 324); `doc/integration.rst`
+describes them. The whole `make signoff` took 5 h 04 min, 4 min over the 5 h aimed at, with side sessions beside
+it.
 
 **RTL freeze** is declared at commit 72855b3: a later RTL change needs a reason from a report, a review or a
 failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 311.04 x 155.52 um die, 2:1 at
@@ -36,30 +34,30 @@ die and core to it.
 
 | target | limit | measured | run, commit, command | state |
 |---|---|---|---|---|
-| core clock at SS, setup | 1.176 ns, 35 ps uncertainty, 5% OCV | +4.4 ps in func, +4.5 in bist, +279.2 in shift; extracted | rel-4, bd1c390, `make signoff SIGNOFF_ARGS=--record` | met, 4.4 ps of margin |
-| hold | 8 ps uncertainty, FF (sign-off reads every corner) | -4.46 ps at TT and -3.97 at FF in func and shift (-2.74 / -3.91 in bist) at 3 to 6 write-data port registers; +0.94 at SS | rel-4, bd1c390, `make signoff SIGNOFF_ARGS=--record` | missed, in `signoff/pending` |
-| dispatch throughput | 425 M packets/s | 425.17 | rel-4, bd1c390, sign-off run (bench `workload`) | met |
-| push throughput | 425 M packets/s | 425.17 | rel-4, bd1c390, sign-off run (bench `workload` and `split`) | met |
-| BIST pass | under 50,000 cycles | 5,172 (RTL), 5,178 to 5,179 (routed netlist) | rel-4, bd1c390, `make signoff` (bench `bist`, `make gates-sim`) | met |
-| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the routed netlist | rel-4, bd1c390, `make signoff` (bench `bist`, `make gates-sim`) | met |
-| grant to `dsp_valid` | at most 5 cycles | 3 on the routed netlist | rel-4, bd1c390, `make signoff` (`make gates-sim`) | met |
-| cells | plan 50,000, ceiling 100,000 | 56,816 after synthesis, 66,722 placed at the end (fill apart), 8,624 hold buffers at global route | rel-4, bd1c390, sign-off run | met |
-| scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the routed netlist | rel-4, bd1c390, `make signoff` (`make scan-sim`) | met |
-| outline (locked goal) | die at most 48,373 um2, 2:1 | 311.04 x 155.52 um, 48,372.9 um2; core 306.72 x 153.36 um | rel-4, bd1c390, sign-off run (`goals`) | met |
-| utilization counting halos | 56% | 55.67% | rel-4, bd1c390, `make layout-report` on the record run's parasitics | met |
-| SLVT share | at most 35% of cells | 7.94% of 66,651 logic cells | rel-4, bd1c390, `make layout-report` | met |
-| static IR drop | 2% per rail | 1.76% VSS (12.3 mV), 1.45% VDD, at the bumps of `signoff/hqs.power.toml` | rel-4, bd1c390, sign-off run | met, 0.24 points of margin |
-| power | none set | 70.85 mW at TT on the bench's workload, 55.63 of it in the macros | rel-4, bd1c390, sign-off run | reported |
-| port-register skew | within the sign-off bar (58.8 ps at SS) | 48.8 ps, no port register over | rel-4, bd1c390, sign-off run | met, 10.0 ps of margin |
-| clock-pin slew | 60 ps at TT | 43.69 ps | rel-4, bd1c390, sign-off run | met |
-| slew | 0.32 ns | 0.3313 ns at SS, 0.3516 ns at FF at 31 to 42 sinks of one 103-pin logic net (rel-3's scan-enable miss met) | rel-4, bd1c390, sign-off run | missed, in `signoff/pending` |
-| capacitance | 23.04 fF | 11.98 fF | rel-4, bd1c390, sign-off run | met |
-| equivalence, crossings | pass | pass (640 outputs and 8,262 registers against synthesis; 121 crossings) | rel-4, bd1c390, sign-off run | met |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | rel-4, bd1c390, sign-off run | met |
-| coverage | 90% lines and branches | 99.24% lines, 99.05% branches | rel-4, bd1c390, sign-off run | met |
-| DRC, LVS, antennas, routing | clean | pass: 0 router violations, no judged DRC marker (48,051 markers in rules that stock blocks break too are not judged by sign-off), no LVS short or open (no device extraction: the kit has no LVS deck); antennas: the kit has no rules, and the router's check found none | rel-4, bd1c390, sign-off run | met |
-| detailed route time | within the 5 h chain | 2 h 53 min at 12 threads, 34.1 GB peak (rel-3: 3 h 01 min) | rel-4, bd1c390, `make signoff` | within the chain |
-| whole chain from a clean checkout | 5 h | 5 h 03 min: the GDS at 4 h 22 min, the sign-off run to 4 h 46 min, then the layout report, the read routes and the hand-off views, with side sessions of 1 to 3 threads beside it | rel-4, bd1c390, `make signoff SIGNOFF_ARGS=--record` | missed by 3 min |
+| core clock at SS, setup | 1.176 ns, 35 ps uncertainty, 5% OCV | +16.2 ps in func and bist, +295.8 in shift; extracted | rel-5, acda940 + 2bd34dc, `make signoff SIGNOFF_ARGS=--record` | met, 16.2 ps of margin |
+| hold | 8 ps uncertainty, FF (sign-off reads every corner) | +8.2 ps at FF in every mode, +20.9 at TT, +27.9 at SS | rel-5, acda940 + 2bd34dc, `make signoff SIGNOFF_ARGS=--record` | met, 8.2 ps of margin |
+| dispatch throughput | 425 M packets/s | 425.17 | rel-5, sign-off run (bench `workload`) | met |
+| push throughput | 425 M packets/s | 425.17 | rel-5, sign-off run (bench `workload` and `split`) | met |
+| BIST pass | under 50,000 cycles | 5,172 (RTL), 5,178 to 5,179 (routed netlist) | rel-5, `make signoff` (bench `bist`, `make gates-sim`) | met |
+| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the routed netlist | rel-5, `make signoff` (bench `bist`, `make gates-sim`) | met |
+| grant to `dsp_valid` | at most 5 cycles | 3 on the routed netlist | rel-5, `make signoff` (`make gates-sim`) | met |
+| cells | plan 50,000, ceiling 100,000 | 56,816 after synthesis, 66,648 placed at the end (fill apart), 8,092 hold buffers at global route | rel-5, sign-off run | met |
+| scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the routed netlist | rel-5, `make signoff` (`make scan-sim`) | met |
+| outline (locked goal) | die at most 48,373 um2, 2:1 | 311.04 x 155.52 um, 48,372.9 um2; core 306.72 x 153.36 um | rel-5, sign-off run (`goals`) | met |
+| utilization counting halos | 56% | 55.58% | rel-5, `make layout-report` on the sign-off run's parasitics | met |
+| SLVT share | at most 35% of cells | 7.77% of 66,577 logic cells | rel-5, `make layout-report` | met |
+| static IR drop | 2% per rail | 1.76% VSS (12.3 mV), 1.38% VDD, at the bumps of `signoff/hqs.power.toml` | rel-5, sign-off run | met, 0.24 points of margin |
+| power | none set | 70.72 mW at TT on the bench's workload, 55.63 of it in the macros | rel-5, sign-off run | reported |
+| port-register skew | within the sign-off bar (58.8 ps at SS) | 47.1 ps, no port register over | rel-5, sign-off run | met, 11.7 ps of margin |
+| clock-pin slew | 60 ps at TT | 46.37 ps | rel-5, sign-off run | met, 13.6 ps of margin |
+| slew | 0.32 ns | 0.2987 ns at SS, 0.2347 ns at FF | rel-5, sign-off run | met, 21.3 ps of margin |
+| capacitance | 23.04 fF | 10.06 fF | rel-5, sign-off run | met |
+| equivalence, crossings | pass | pass | rel-5, sign-off run | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | rel-5, sign-off run | met |
+| coverage | 90% lines and branches | 99.24% lines, 99.05% branches | rel-5, sign-off run | met |
+| DRC, LVS, antennas, routing | clean | pass: 0 router violations, no judged DRC marker (47,412 markers in rules that stock blocks break too are not judged by sign-off), no LVS short or open (no device extraction: the kit has no LVS deck); antennas: the kit has no rules, and the router's check found none | rel-5, sign-off run | met |
+| detailed route time | within the 5 h chain | 2 h 39 min at 12 threads, 33.4 GB peak (rel-4: 2 h 53 min) | rel-5, `make signoff` | within the chain |
+| whole chain from a clean checkout | 5 h | 5 h 04 min: the GDS at 4 h 09 min, the sign-off run to 4 h 40 min, then the netlist simulations, the layout report, the read routes and the hand-off views, with side sessions of 1 to 3 threads beside it | rel-5, `make signoff SIGNOFF_ARGS=--record` | missed by 4 min |
 
 Runs and their records are in `runs/`.
 
