@@ -546,7 +546,7 @@ partial placement blockages. They are inside the outline and need nothing from t
 Open items
 ----------
 
-The rel-5 sign-off met every group. Its thinnest margins:
+The rel-5 record run met every group. Its thinnest margins:
 
 .. list-table::
    :header-rows: 1

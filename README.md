@@ -8,8 +8,9 @@ macros are reached over APB. The block is one flat ASAP7 level at 850 MHz with `
 
 ![routed layout](runs/hqs_routed.png)
 
-**Status: signed off. Release 1.0 is commit 7b405c7** (run rel-5 and its release run: `make release` on the layout of rel-5 at that commit gave SIGNOFF PASS, 28 groups passed, the record group 18 of 18 against `runs/signoff.csv`). The release chain ran from a clean
-checkout of commit acda940 (run rel-5; the swap round's hold step of commit 2bd34dc was pulled in during detailed
+**Status: signed off. Release 1.0 is commit 7b405c7**: `make release` on run rel-5's layout at that commit gave
+SIGNOFF PASS, 28 groups passed, the record group 18 of 18 against `runs/signoff.csv`. The release chain ran from
+a clean checkout of commit acda940 (run rel-5; the swap round's hold step of commit 2bd34dc was pulled in during detailed
 routing, before the swap round, the first stage that reads it): `make signoff SIGNOFF_ARGS=--record` took the
 frozen RTL to a routed, filled GDS on the frozen outline (a 311.04 x 155.52 um die, 48,372.9 um2 against the
 locked goal of at most 48,373) in 4 h 09 min. Its sign-off run passed every slew, capacitance, setup and hold
@@ -25,6 +26,12 @@ corner, pin order and register map) were built by the chain's `make handoff` and
 describes them. The whole `make signoff` took 5 h 04 min, 4 min over the 5 h aimed at, with side sessions beside
 it.
 
+**Open:** the chain's own `make signoff` ended in SIGNOFF FAIL on the two stale pending rows alone, so no single
+`make signoff` at the current commit has yet ended in SIGNOFF PASS by itself (the pending list is now empty, but
+that has not been run); and the chain took 4 min more than the 5 h aimed at. In the table below, "rel-5, 2bd34dc"
+is the chain's clone: acda940 with 2bd34dc pulled in before the swap round, so every file the chain read was
+2bd34dc's.
+
 **RTL freeze** is declared at commit 72855b3: a later RTL change needs a reason from a report, a review or a
 failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 311.04 x 155.52 um die, 2:1 at
 56% utilization counting halos (plan, section Status); it is the flow's default, and `make flow-check` holds the
@@ -34,30 +41,30 @@ die and core to it.
 
 | target | limit | measured | run, commit, command | state |
 |---|---|---|---|---|
-| core clock at SS, setup | 1.176 ns, 35 ps uncertainty, 5% OCV | +16.2 ps in func and bist, +295.8 in shift; extracted | rel-5, acda940 + 2bd34dc, `make signoff SIGNOFF_ARGS=--record` | met, 16.2 ps of margin |
-| hold | 8 ps uncertainty, FF (sign-off reads every corner) | +8.2 ps at FF in every mode, +20.9 at TT, +27.9 at SS | rel-5, acda940 + 2bd34dc, `make signoff SIGNOFF_ARGS=--record` | met, 8.2 ps of margin |
-| dispatch throughput | 425 M packets/s | 425.17 | rel-5, sign-off run (bench `workload`) | met |
-| push throughput | 425 M packets/s | 425.17 | rel-5, sign-off run (bench `workload` and `split`) | met |
-| BIST pass | under 50,000 cycles | 5,172 (RTL), 5,178 to 5,179 (routed netlist) | rel-5, `make signoff` (bench `bist`, `make gates-sim`) | met |
-| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the routed netlist | rel-5, `make signoff` (bench `bist`, `make gates-sim`) | met |
-| grant to `dsp_valid` | at most 5 cycles | 3 on the routed netlist | rel-5, `make signoff` (`make gates-sim`) | met |
-| cells | plan 50,000, ceiling 100,000 | 56,816 after synthesis, 66,648 placed at the end (fill apart), 8,092 hold buffers at global route | rel-5, sign-off run | met |
-| scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the routed netlist | rel-5, `make signoff` (`make scan-sim`) | met |
-| outline (locked goal) | die at most 48,373 um2, 2:1 | 311.04 x 155.52 um, 48,372.9 um2; core 306.72 x 153.36 um | rel-5, sign-off run (`goals`) | met |
-| utilization counting halos | 56% | 55.58% | rel-5, `make layout-report` on the sign-off run's parasitics | met |
-| SLVT share | at most 35% of cells | 7.77% of 66,577 logic cells | rel-5, `make layout-report` | met |
-| static IR drop | 2% per rail | 1.76% VSS (12.3 mV), 1.38% VDD, at the bumps of `signoff/hqs.power.toml` | rel-5, sign-off run | met, 0.24 points of margin |
-| power | none set | 70.72 mW at TT on the bench's workload, 55.63 of it in the macros | rel-5, sign-off run | reported |
-| port-register skew | within the sign-off bar (58.8 ps at SS) | 47.1 ps, no port register over | rel-5, sign-off run | met, 11.7 ps of margin |
-| clock-pin slew | 60 ps at TT | 46.37 ps | rel-5, sign-off run | met, 13.6 ps of margin |
-| slew | 0.32 ns | 0.2987 ns at SS, 0.2347 ns at FF | rel-5, sign-off run | met, 21.3 ps of margin |
-| capacitance | 23.04 fF | 10.06 fF | rel-5, sign-off run | met |
-| equivalence, crossings | pass | pass | rel-5, sign-off run | met |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | rel-5, sign-off run | met |
-| coverage | 90% lines and branches | 99.24% lines, 99.05% branches | rel-5, sign-off run | met |
-| DRC, LVS, antennas, routing | clean | pass: 0 router violations, no judged DRC marker (47,412 markers in rules that stock blocks break too are not judged by sign-off), no LVS short or open (no device extraction: the kit has no LVS deck); antennas: the kit has no rules, and the router's check found none | rel-5, sign-off run | met |
-| detailed route time | within the 5 h chain | 2 h 39 min at 12 threads, 33.4 GB peak (rel-4: 2 h 53 min) | rel-5, `make signoff` | within the chain |
-| whole chain from a clean checkout | 5 h | 5 h 04 min: the GDS at 4 h 09 min, the sign-off run to 4 h 40 min, then the netlist simulations, the layout report, the read routes and the hand-off views, with side sessions of 1 to 3 threads beside it | rel-5, `make signoff SIGNOFF_ARGS=--record` | missed by 4 min |
+| core clock at SS, setup | 1.176 ns, 35 ps uncertainty, 5% OCV | +16.2 ps in func and bist, +295.8 in shift; extracted | rel-5, 2bd34dc, `make signoff SIGNOFF_ARGS=--record` | met, 16.2 ps of margin |
+| hold | 8 ps uncertainty, FF (sign-off reads every corner) | +8.2 ps at FF in every mode, +20.9 at TT, +27.9 at SS | rel-5, 2bd34dc, `make signoff SIGNOFF_ARGS=--record` | met, 8.2 ps of margin |
+| dispatch throughput | 425 M packets/s | 425.17 | rel-5, 2bd34dc, sign-off run (bench `workload`) | met |
+| push throughput | 425 M packets/s | 425.17 | rel-5, 2bd34dc, sign-off run (bench `workload` and `split`) | met |
+| BIST pass | under 50,000 cycles | 5,172 (RTL), 5,178 to 5,179 (routed netlist) | rel-5, 2bd34dc, `make signoff` (bench `bist`, `make gates-sim`) | met |
+| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the routed netlist | rel-5, 2bd34dc, `make signoff` (bench `bist`, `make gates-sim`) | met |
+| grant to `dsp_valid` | at most 5 cycles | 3 on the routed netlist | rel-5, 2bd34dc, `make signoff` (`make gates-sim`) | met |
+| cells | plan 50,000, ceiling 100,000 | 56,816 after synthesis, 66,648 placed at the end (fill apart), 8,092 hold buffers at global route | rel-5, 2bd34dc, sign-off run | met |
+| scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the routed netlist | rel-5, 2bd34dc, `make signoff` (`make scan-sim`) | met |
+| outline (locked goal) | die at most 48,373 um2, 2:1 | 311.04 x 155.52 um, 48,372.9 um2; core 306.72 x 153.36 um | rel-5, 2bd34dc, sign-off run (`goals`) | met |
+| utilization counting halos | 56% | 55.58% | rel-5, 2bd34dc, `make layout-report` on the sign-off run's parasitics | met |
+| SLVT share | at most 35% of cells | 7.77% of 66,577 logic cells | rel-5, 2bd34dc, `make layout-report` | met |
+| static IR drop | 2% per rail | 1.76% VSS (12.3 mV), 1.38% VDD, at the bumps of `signoff/hqs.power.toml` | rel-5, 2bd34dc, sign-off run | met, 0.24 points of margin |
+| power | none set | 70.72 mW at TT on the bench's workload, 55.63 of it in the macros | rel-5, 2bd34dc, sign-off run | reported |
+| port-register skew | within the sign-off bar (58.8 ps at SS) | 47.1 ps, no port register over | rel-5, 2bd34dc, sign-off run | met, 11.7 ps of margin |
+| clock-pin slew | 60 ps at TT | 46.37 ps | rel-5, 2bd34dc, sign-off run | met, 13.6 ps of margin |
+| slew | 0.32 ns | 0.2987 ns at SS, 0.2347 ns at FF | rel-5, 2bd34dc, sign-off run | met, 21.3 ps of margin |
+| capacitance | 23.04 fF | 10.06 fF | rel-5, 2bd34dc, sign-off run | met |
+| equivalence, crossings | pass | pass | rel-5, 2bd34dc, sign-off run | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | rel-5, 2bd34dc, sign-off run | met |
+| coverage | 90% lines and branches | 99.24% lines, 99.05% branches | rel-5, 2bd34dc, sign-off run | met |
+| DRC, LVS, antennas, routing | clean | pass: 0 router violations, no judged DRC marker (47,412 markers in rules that stock blocks break too are not judged by sign-off), no LVS short or open (no device extraction: the kit has no LVS deck); antennas: the kit has no rules, and the router's check found none | rel-5, 2bd34dc, sign-off run | met |
+| detailed route time | within the 5 h chain | 2 h 39 min at 12 threads, 33.4 GB peak (rel-4: 2 h 53 min) | rel-5, 2bd34dc, `make signoff` | within the chain |
+| whole chain from a clean checkout | 5 h | 5 h 04 min: the GDS at 4 h 09 min, the sign-off run to 4 h 40 min, then the netlist simulations, the layout report, the read routes and the hand-off views, with side sessions of 1 to 3 threads beside it | rel-5, 2bd34dc, `make signoff SIGNOFF_ARGS=--record` | missed by 4 min |
 
 Runs and their records are in `runs/`.
 
