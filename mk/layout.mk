@@ -14,6 +14,8 @@ LAYOUT_PORT_SKEW = 5 30
 LAYOUT_HALO := $(shell sed -n 's/^export MACRO_PLACE_HALO *= *//p' flow/config.mk)
 LAYOUT_EXTRA_SDC ?=
 LAYOUT_TIMEOUT ?= 3600
+# Sessions at a time, one thread each
+LAYOUT_JOBS ?= 3
 LAYOUT_SESSIONS = $(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_OUT)/timing_$(mode)_$(corner).facts))
 LAYOUT_TOOL = openroad -no_init -no_splash -threads 1 -exit flow/layout_report.tcl
 
@@ -26,11 +28,11 @@ read-routes:
 		openroad -no_init -no_splash -threads 1 -exit flow/read_routes.tcl
 	cat $(dir $(LAYOUT_OUT))read_routes.txt
 
-# Two sessions of one thread each run at a time.
+# LAYOUT_JOBS sessions of one thread each run at a time.
 layout-report:
 	rm -rf $(LAYOUT_OUT)
 	mkdir -p $(LAYOUT_OUT)
-	$(MAKE) --no-print-directory -j 2 layout-sessions
+	$(MAKE) --no-print-directory -j $(LAYOUT_JOBS) layout-sessions
 	$(MAKE) --no-print-directory layout-summary
 
 layout-sessions: $(LAYOUT_OUT)/area.facts $(LAYOUT_SESSIONS)
