@@ -247,6 +247,16 @@ parasitics (a session of its own, not part of rel-4) the hold step took the roun
 a hold buffer already at R, needs new cells. In run rel-5 it made 86 cells one flavor slower, taking the round's
 worst hold from -6.68 to -1.19 ps on paths into store macros' write data, where the flow's SDC aims 20 ps above
 sign-off.
+Both steps read their paths through one procedure (``hqs_path_cells``: the data-path cells of a path report, each
+once, registers, clock gates and clock-tree cells left out). Run on rel-5's filled database and parasitics at two
+threads, the round with it wrote a database byte for byte equal to rel-5's swap round (12 threads, before the
+procedure), with the same log lines; with ``ECO_SETUP_MARGIN=20``, so that the setup step swaps too (4 cells, setup
++16.16 to +20.29 ps), the round before and after the procedure wrote equal databases. ``make layout`` runs the
+round again when the content of its inputs changes: the filled database, its scripts and its ``ECO_*`` margins
+(``swap-round-if-changed``, which keeps a digest of them beside the result); a margin given on ``make``'s command
+line reruns it, and the same margins leave the result in place. A margin that is not a number stops the round
+with an error and leaves no digest (seen with ``ECO_HOLD_SETUP_ROOM=abc``, which before this check held every
+cell back without an error).
 On route-3 (run eco-1) it took setup from -16.2 to +11.5 ps and port-register skew from 66.0 to 51.9 ps with
 100 cells, and the whole sign-off then left only the slew of one wire-bound net open.
 

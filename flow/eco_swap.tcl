@@ -12,6 +12,12 @@
 #   not mend needs new cells, which this round cannot add.
 # Any swap whose new master has another footprint is an error, and so is any cell added, removed or moved.
 source $::env(SCRIPTS_DIR)/load.tcl
+# The margins are numbers in ps; Tcl's expr would compare any other word as a string and go on without an error.
+foreach name {HQS_ECO_SKEW_GUARD HQS_ECO_CLOCK_SLEW HQS_ECO_SETUP_MARGIN HQS_ECO_HOLD_MARGIN HQS_ECO_HOLD_SETUP_ROOM} {
+    if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+        error "eco-swap: $name must be a number of ps, not '[expr {[info exists ::env($name)] ? $::env($name) : {}}]'"
+    }
+}
 # It starts from the router's database, whose wires the parasitics were extracted from, so that the round gives
 # the same result each time it runs.
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -160,22 +166,35 @@ foreach item [hqs_clock_slew_pins $clock_slew] {
     puts [format "eco-swap: clock pin %s still at %.1f ps, over %s ps; not repaired" {*}$item $clock_slew]
 }
 
-# SETUP
+# PATH CELLS
+# The data-path cells of the paths that report_checks lists for one check, each once, in the order in which they
+# first appear, as instance and master pairs: registers, latches, clock gates and clock-tree cells are left out.
 # repair_timing's flavor swap stops this session in the global router's callback (no global route is loaded), so
-# the paths under the margin are read from report_checks, and every combinational cell on them that is not SL
-# yet goes to SL, 20 paths a round. Registers and clock-tree cells keep their flavor.
+# the rounds below read their paths from the report.
+proc hqs_path_cells {delay count margin} {
+    sta::redirect_string_begin
+    report_checks -path_delay $delay -group_path_count $count -endpoint_path_count 1 -slack_max $margin -digits 4
+    set text [sta::redirect_string_end]
+    set cells {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s+[-0-9.]+\s+[-0-9.]+\s+[\^v]\s+(\S+)/([A-Za-z0-9]+)\s+\((\S+)\)} $line -> inst pin master]} continue
+        if {[dict exists $cells $inst]} continue
+        if {[string match clkbuf* $inst] || [string match clkload* $inst]} continue
+        if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} continue
+        dict set cells $inst $master
+    }
+    return $cells
+}
+
+# SETUP
+# Every combinational cell on the paths under the setup margin (slow corner, 20 paths a round) that is not SL yet
+# goes to SL.
 proc hqs_setup_swaps {margin rounds} {
     for {set round 0} {$round < $rounds} {incr round} {
         set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
         if {$wns >= $margin} break
-        sta::redirect_string_begin
-        report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $margin -digits 4
-        set text [sta::redirect_string_end]
         set cells {}
-        foreach line [split $text "\n"] {
-            if {![regexp {^\s+[-0-9.]+\s+[-0-9.]+\s+[\^v]\s+(\S+)/([A-Za-z0-9]+)\s+\((\S+)\)} $line -> inst pin master]} continue
-            if {[string match clkbuf* $inst] || [string match clkload* $inst]} continue
-            if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} continue
+        dict for {inst master} [hqs_path_cells max 20 $margin] {
             set faster [hqs_flavor $master SL]
             if {$faster ne "" && $faster ne $master} { dict set cells $inst $faster }
         }
@@ -204,16 +223,9 @@ proc hqs_hold_swaps {margin setup_margin setup_room rounds} {
         set whs [expr {[sta::worst_slack_cmd min] * 1e12}]
         set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
         if {$whs >= $margin} break
-        sta::redirect_string_begin
-        report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max $margin -digits 4
-        set text [sta::redirect_string_end]
         set cells {}
         set held 0
-        foreach line [split $text "\n"] {
-            if {![regexp {^\s+[-0-9.]+\s+[-0-9.]+\s+[\^v]\s+(\S+)/([A-Za-z0-9]+)\s+\((\S+)\)} $line -> inst pin master]} continue
-            if {[dict exists $cells $inst]} continue
-            if {[string match clkbuf* $inst] || [string match clkload* $inst]} continue
-            if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} continue
+        dict for {inst master} [hqs_path_cells min 50 $margin] {
             set slower [hqs_slower_flavor $master]
             if {$slower eq ""} continue
             set room 1.0
