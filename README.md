@@ -77,7 +77,7 @@ Tools needed: the `signoff` command, OpenROAD-flow-scripts (`FLOW_HOME`) with th
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants, beside the flow through a quick global placement (no timing or routability modes, in `build/ci`), `signoff run --early` on it, the floorplan and scan check and the four-state check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, each restarting from the stage that changed, on the frozen outline and on the 12 threads that the Makefile pins (`THREADS`) |
-| `make layout` | the release layout: the flow through detailed route and filler, the flavor-swap round on the routed database (no cell moves, no wire), then filler, the final report and the GDS |
+| `make layout` | the release layout: the flow through detailed route and filler, the flavor-swap round on the routed database (no cell moves, no wire; run again when the content of its inputs or margins changes), then filler, the final report (without the ORFS metrics and drop analysis, which the sign-off run repeats) and the GDS |
 | `make model`, `make model-selftest` | the Murphi models of the ring protocol and of the pipeline |
 | `make sim` | the testbench runs outside sign-off |
 | `make xprop`, `make xprop-selftest` | Icarus four-state check of the synthesized netlist |
@@ -89,7 +89,7 @@ Tools needed: the `signoff` command, OpenROAD-flow-scripts (`FLOW_HOME`) with th
 | `make read-routes` | routed length from each store macro's read outputs to the read data register |
 | `make handoff` | the hand-off views in `build/handoff/` (GDS, abstract LEF, late and early Liberty views, netlist, SPEF, stand-alone SDC per mode, pin order, register map), each read back; `make handoff-selftest` and `make handoff-timing-selftest` show each check fail on a damaged view |
 | `make eco-route-selftest` | the stepped route's failure branch on a window of the routed database with a marker that it may not remove |
-| `make signoff` | the release: `make layout`, then `signoff run signoff/hqs.toml` and the own checks, the layout report, the read routes and the hand-off views; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars, which compare the figures with that record, so the two are separate runs. From a clean checkout it is the one command that makes every layout figure below |
+| `make signoff` | the release: `make layout`, then `signoff run signoff/hqs.toml` with the own checks beside it (the netlist simulations, then the layout report, the read routes and the hand-off views, which read the final report's extraction), and last a check that the sign-off run's extraction holds the same parasitics (`flow/same_spef.py`; `make same-spef-selftest` shows it fail on a changed value); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars, which compare the figures with that record, so the two are separate runs. From a clean checkout it is the one command that makes every layout figure below |
 | `make release` | `signoff run --release` on the layout already built, into `build/signoff-release/`, after a record run whose `runs/signoff.csv` is committed |
 
 ## Documents
