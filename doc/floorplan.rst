@@ -253,7 +253,7 @@ threads, the round with it wrote a database byte for byte equal to rel-5's swap 
 procedure), with the same log lines; with ``ECO_SETUP_MARGIN=20``, so that the setup step swaps too (4 cells, setup
 +16.16 to +20.29 ps), the round before and after the procedure wrote equal databases. ``make layout`` runs the
 round again when the content of its inputs changes: the filled database, its scripts and its ``ECO_*`` margins
-(``swap-round-if-changed``, which keeps a digest of them beside the result); a margin given on ``make``'s command
+(a digest of them beside the result, rewritten only when it changes); a margin given on ``make``'s command
 line reruns it, and the same margins leave the result in place. A margin that is not a number stops the round
 with an error and leaves no digest (seen with ``ECO_HOLD_SETUP_ROOM=abc``, which before this check held every
 cell back without an error).

@@ -54,7 +54,7 @@ finish: floorplan
 # RELEASE LAYOUT
 # The signed-off layout from committed files alone: the flow through detailed route and filler, the flavor-swap
 # round on the routed database (flow/eco_swap.tcl: no cell moves and no wire, so the router's wiring stands), then
-# the finish stages from its result. The round runs again when its inputs' content changes (swap-round-if-changed,
+# the finish stages from its result. The round runs again when its inputs' content changes (FLOW_SWAP_DIGEST,
 # below). The finish stages' final report leaves out the ORFS metrics and the drop analysis (FLOW_FINISH_SKIP),
 # since the sign-off run times, powers and drop-analyses the same final database in every mode and corner; in the
 # release chain of run rel-5 the two took about 9 of the report's 11 min. The report still writes the final
@@ -65,24 +65,24 @@ FLOW_FINISH_SKIP = SKIP_REPORT_METRICS=1 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 FLOW_SWAP_SCRIPTS = flow/eco_swap.tcl flow/eco_skew.tcl flow/eco_slew.tcl flow/eco_state.tcl flow/eco_extract.tcl
 layout: floorplan
 	$(FLOW_MAKE) $(FLOW_FILLED) $(FLOW_RESULTS)/5_route.sdc
-	$(MAKE) --no-print-directory swap-round-if-changed
+	$(MAKE) --no-print-directory $(FLOW_SWAPPED)
 	$(FLOW_MAKE) finish $(FLOW_FINISH_SKIP)
 
-# The swap round's inputs by content: the router's filled database, the round's scripts and its margins. The round
-# runs, and its result replaces the routed database, when they differ from those of its last result.
-FLOW_SWAP_STAMP = $(FLOW_SWAPPED).inputs
+# The swap round's inputs by content: the router's filled database, the round's scripts and its margins. Their
+# digest is rewritten only when it changes, and the round runs, its result replacing the routed database, when the
+# digest is newer than the result. No recipe line that calls make does anything else, so make -n changes nothing.
+FLOW_SWAP_DIGEST = $(FLOW_RESULTS)/5_5_swap.inputs
 FLOW_SWAP_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SKEW_GUARD=$(ECO_SKEW_GUARD) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM)
-.PHONY: swap-round-if-changed
-swap-round-if-changed:
-	@inputs="$$(cd $(ROOT) && sha1sum $(FLOW_FILLED) $(FLOW_SWAP_SCRIPTS); echo '$(FLOW_SWAP_SETTINGS)')"; \
-	if [ -f $(FLOW_SWAPPED) ] && [ -f $(FLOW_SWAP_STAMP) ] && [ "$$inputs" = "$$(cat $(FLOW_SWAP_STAMP))" ]; then \
-		echo "swap round: inputs unchanged, $(FLOW_SWAPPED) kept"; \
-	else \
-		echo "swap round: inputs changed or no result yet, running it"; \
-		rm -f $(FLOW_SWAP_STAMP); \
-		$(MAKE) eco-swap-round && cp $(FLOW_SWAPPED) $(FLOW_RESULTS)/5_route.odb && echo "$$inputs" > $(FLOW_SWAP_STAMP); \
-	fi
+.PHONY: FORCE
+$(FLOW_SWAP_DIGEST): FORCE
+	@digest="$$(sha1sum $(FLOW_FILLED) $(FLOW_SWAP_SCRIPTS); echo '$(FLOW_SWAP_SETTINGS)')"; \
+	if [ -f $@ ] && [ "$$digest" = "$$(cat $@)" ]; then echo "swap round: inputs unchanged"; \
+	else echo "$$digest" > $@; echo "swap round: inputs changed"; fi
+
+$(FLOW_SWAPPED): $(FLOW_SWAP_DIGEST)
+	$(MAKE) eco-swap-round
+	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 # ECO ROUND
 # Extracts the routed database in a session of its own (flow/eco_extract.tcl), then repairs it against those
