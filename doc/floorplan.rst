@@ -255,8 +255,8 @@ procedure), with the same log lines; with ``ECO_SETUP_MARGIN=20``, so that the s
 round again when the content of its inputs changes: the filled database, its scripts and its ``ECO_*`` margins
 (a digest of them beside the result, rewritten only when it changes); a margin given on ``make``'s command
 line reruns it, and the same margins leave the result in place. A margin that is not a number stops the round
-with an error and leaves no digest (seen with ``ECO_HOLD_SETUP_ROOM=abc``, which before this check held every
-cell back without an error).
+with an error, leaving the result older than the digest so that the next ``make layout`` runs the round again
+(the error seen with ``ECO_HOLD_SETUP_ROOM=abc``, which before this check held every cell back without one).
 On route-3 (run eco-1) it took setup from -16.2 to +11.5 ps and port-register skew from 66.0 to 51.9 ps with
 100 cells, and the whole sign-off then left only the slew of one wire-bound net open.
 
