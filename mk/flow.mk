@@ -10,10 +10,13 @@ FLOW_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 FLOW_QUICK ?=
 # The platform overwrites DONT_USE_CELLS in its own config, so it is given here. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+# The ORFS metrics report at the end of each stage (report_metrics), which the stage targets keep for reading a
+# stage; the release layout leaves them out (FLOW_METRICS empty, below).
+FLOW_METRICS ?= 1
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) \
 	HQS_FLOORPLAN=$(ROOT)/$(FLOW_FLOORPLAN) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	$(if $(FLOW_QUICK),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
+	$(if $(FLOW_QUICK),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0) $(if $(FLOW_METRICS),,SKIP_REPORT_METRICS=1)
 
 .PHONY: synth floorplan place cts route finish layout eco-route-selftest eco eco-spef eco-round eco-swap eco-swap-round eco-split eco-split-round flow-check ir-estimate bumps flow-image flow-image-final
 
@@ -55,14 +58,16 @@ finish: floorplan
 # The signed-off layout from committed files alone: the flow through detailed route and filler, the flavor-swap
 # round on the routed database (flow/eco_swap.tcl: no cell moves and no wire, so the router's wiring stands), then
 # the finish stages from its result. The round runs again when its inputs' content changes (FLOW_SWAP_DIGEST,
-# below). The finish stages' final report leaves out the ORFS metrics and the drop analysis (FLOW_FINISH_SKIP),
-# since the sign-off run times, powers and drop-analyses the same final database in every mode and corner; in the
-# release chain of run rel-5 the two took about 9 of the report's 11 min. The report still writes the final
-# database, DEF, netlist and extracted SPEF.
+# below). The release layout leaves out the ORFS metrics reports of every stage and the final report's drop
+# analysis (FLOW_FINISH_SKIP): the sign-off run times, powers and drop-analyses the final database in every mode
+# and corner, and the metrics change no cell (from rel-6's placed database the tree stage wrote the same database
+# with and without them, 5 min sooner without). In the release chain of run rel-5 the final report's metrics and drop analysis took
+# about 9 of its 11 min. The final report still writes the final database, DEF, netlist and extracted SPEF.
 FLOW_FILLED = $(FLOW_RESULTS)/5_3_fillcell.odb
 FLOW_SWAPPED = $(FLOW_RESULTS)/5_5_swap.odb
-FLOW_FINISH_SKIP = SKIP_REPORT_METRICS=1 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
+FLOW_FINISH_SKIP = PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 FLOW_SWAP_SCRIPTS = flow/eco_swap.tcl flow/eco_skew.tcl flow/eco_slew.tcl flow/eco_state.tcl flow/eco_extract.tcl
+layout: FLOW_METRICS =
 layout: floorplan
 	$(FLOW_MAKE) $(FLOW_FILLED) $(FLOW_RESULTS)/5_route.sdc
 	$(MAKE) --no-print-directory $(FLOW_SWAPPED)
