@@ -42,7 +42,8 @@ xprop-selftest: synth
 # (POST_SPEF_DIR, the same file for every corner, as the sign-off run writes it), so they need not wait for the
 # sign-off run; after both, flow/same_spef.py checks that the sign-off run's extraction holds the same parasitics,
 # line by line but for the date. Every check runs even when an earlier one fails, and the target fails if any did.
-# POST_JOBS sessions of one thread run beside the sign-off run's THREADS.
+# POST_JOBS sessions of one thread run beside the sign-off run's THREADS. The recipe calls make, so make runs it
+# even under -n: 'make -n signoff' starts the sign-off run.
 SIGNOFF_ARGS ?=
 POST_SPEF_DIR = build/post/parasitics
 POST_JOBS = 4

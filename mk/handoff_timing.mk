@@ -32,6 +32,8 @@ HANDOFF_ENV = HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MA
 
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
+# The layout that a view's sessions read, so that a new database or new parasitics make the views again.
+handoff_layout = $(HANDOFF_ODB) $(HANDOFF_SPEF_DIR)/$(call handoff_corner,$(1)).spef
 
 # $(call handoff_run,LOG,COMMAND): runs a session into its log, notes its time and fails with the log's end.
 define handoff_run
@@ -64,7 +66,8 @@ handoff-timing-views: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/sdc/hqs_$(m
 # SDC
 # $(1) is a mode and corner, as func_SS.
 define handoff_measure_rule
-$(HANDOFF_WORK)/measure_$(1).facts: constraints/hqs_$(call handoff_mode,$(1)).sdc flow/handoff_sdc.tcl flow/handoff_timing_common.tcl
+$(HANDOFF_WORK)/measure_$(1).facts: constraints/hqs_$(call handoff_mode,$(1)).sdc flow/handoff_sdc.tcl flow/handoff_timing_common.tcl \
+		$(call handoff_layout,$(1))
 	$$(call handoff_run,$(HANDOFF_WORK)/measure_$(1).log,HANDOFF_STEP=measure HANDOFF_MODE=$(call handoff_mode,$(1)) \
 		HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$(call handoff_corner,$(1)).spef \
 		$(HANDOFF_ENV) $(HANDOFF_TOOL) flow/handoff_sdc.tcl)
@@ -93,7 +96,7 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/sdc/hqs_$(mode).sdc): $(HANDOFF_O
 # tables at those arrivals and writes both views.
 HANDOFF_STA_TOOL = timeout $(HANDOFF_TIMEOUT) sta -no_init -no_splash -threads 1 -exit
 define handoff_view_rule
-$(HANDOFF_WORK)/model_$(1).lib: $(HANDOFF_OUT)/sdc/hqs_$(call handoff_mode,$(1)).sdc flow/handoff_timing.tcl \
+$(HANDOFF_WORK)/model_$(1).lib: $(HANDOFF_OUT)/sdc/hqs_$(call handoff_mode,$(1)).sdc flow/handoff_timing.tcl $(call handoff_layout,$(1)) \
 		flow/handoff_timing_common.tcl
 	$$(call handoff_run,$(HANDOFF_WORK)/model_$(1).log,HANDOFF_STEP=model HANDOFF_MODE=$(call handoff_mode,$(1)) \
 		HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$(call handoff_corner,$(1)).spef \
@@ -120,7 +123,8 @@ HANDOFF_STA = $(HANDOFF_STA_TOOL) flow/handoff_timing_check.tcl
 handoff_signoff = $(if $(filter SS,$(call handoff_corner,$(1))),$(HANDOFF_WORK)/measure_$(1).facts setup,$(if $(filter FF,$(call handoff_corner,$(1))),$(HANDOFF_WORK)/measure_$(1).facts hold))
 
 define handoff_check_rule
-$(HANDOFF_WORK)/check_flat_$(1).facts: $(HANDOFF_OUT)/sdc/hqs_$(call handoff_mode,$(1)).sdc flow/handoff_timing_check.tcl
+$(HANDOFF_WORK)/check_flat_$(1).facts: $(HANDOFF_OUT)/sdc/hqs_$(call handoff_mode,$(1)).sdc flow/handoff_timing_check.tcl \
+		$(call handoff_layout,$(1))
 	$$(call handoff_run,$(HANDOFF_WORK)/check_flat_$(1).log,HANDOFF_STEP=flat HANDOFF_MODE=$(call handoff_mode,$(1)) \
 		HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$(call handoff_corner,$(1)).spef \
 		HANDOFF_SDC=$$< HANDOFF_FACTS=$$@ $(HANDOFF_ENV) $(HANDOFF_CHECK_TOOL))

@@ -71,3 +71,29 @@ What it changes
 - Cuts that change no cell or wire were looked for next: the ORFS metrics at the tree and global route (4.6 min
   at global route in this run, from the antenna report at 04:52:14 to the metrics report at 04:56:52), and the own
   checks run beside the sign-off run instead of after it (24 min after the sign-off run in rel-5).
+
+Metrics left out, from rel-6's placed database
+----------------------------------------------
+
+After the stop, the tree and global-route stages ran again from rel-6's placed database in a folder of their own,
+12 threads, nothing beside them, with ``SKIP_REPORT_METRICS=1`` (05:14 to 06:01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - rel-6, with the metrics
+     - without the metrics
+   * - tree (``4_1_cts``)
+     - 26:28, 5,152 s CPU
+     - 21:28, 4,487 s CPU
+   * - global route (``5_1_grt``)
+     - 27:47, 5,513 s CPU
+     - 25:07, 5,116 s CPU
+
+The tree stage wrote the same database (the ORFS log's digest of ``4_1_cts.odb``, ``3a0c9587c348ec465e67``, in
+both). The global-route logs are the same but for the metrics report and times (the same repairs, slacks and
+overflow). The global-route database is not byte for byte the same in any two runs (rel-5, rel-6 and this one
+each have another digest), so its instances (name, master, place, orientation) and each net's pins were listed
+from each database and hashed: the three hash the same, 140,656 lines. The release layout leaves the metrics out
+since commit aceddf6; the stage targets keep them.

@@ -214,3 +214,15 @@ router's, and DRC is not run until a GDS exists.
      - 0 router violations; DRC and LVS pass
      - 66,648 cells, 8,736 um2 of cells
      - :doc:`rel-5`
+   * - rel-6
+     - a8fca25, clean clone, ``make signoff SIGNOFF_ARGS=--record``
+     - stopped 16 min into detailed route, 1 h 42 min in: the machine ran the same stages 14 to 57% slower than
+       in rel-5; the tree and global route repeated rel-5 line for line; then the tree and global route again
+       without the ORFS metrics, same databases, 5 and 2.7 min sooner
+     - +15.0 at global route (as rel-5)
+     - 0
+     - not routed
+     - 0 at global route
+     - not routed
+     - as rel-5 at global route
+     - :doc:`rel-6`
