@@ -44,7 +44,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final routed database and the sign-off run's
-parasitics, and reads each one back with the tool that an integrator would use. ``make signoff`` ends with it.
+parasitics, and reads each one back with the tool that an integrator would use. ``make signoff`` runs it beside
+the sign-off run on the final report's extraction of the same database, and after the run checks that the
+sign-off run's extraction holds the same parasitics line by line (only the header's date differs).
 The build fails when a view does not load or does not agree with the layout or with the flat timing.
 
 .. list-table::

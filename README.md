@@ -26,11 +26,20 @@ corner, pin order and register map) were built by the chain's `make handoff` and
 describes them. The whole `make signoff` took 5 h 04 min, 4 min over the 5 h aimed at, with side sessions beside
 it.
 
-**Open:** the chain's own `make signoff` ended in SIGNOFF FAIL on the two stale pending rows alone, so no single
-`make signoff` at the current commit has yet ended in SIGNOFF PASS by itself (the pending list is now empty, but
-that has not been run); and the chain took 4 min more than the 5 h aimed at. In the table below, "rel-5, 2bd34dc"
-is the chain's clone: acda940 with 2bd34dc pulled in before the swap round, so every file the chain read was
-2bd34dc's.
+**Open:** no single `make signoff` from a clean checkout has yet ended in SIGNOFF PASS by itself, and none has
+ended within 5 h. rel-5 took 5 h 04 min, its verdict failing only on two stale pending rows. rel-6 (commit
+a8fca25) was stopped 16 min into detailed route, 1 h 42 min in, when this machine ran the same stages 14 to 57%
+slower than during rel-5 (`runs/rel-6.rst`): its tree and global route repeated rel-5 line for line, and at that
+speed the router alone would have taken about 4 h 10 min. Since then the release chain leaves out the ORFS
+metrics reports (the tree stage 5 min sooner with the same database, global route 2.7 min sooner with the same
+log) and the final report's metrics and drop analysis (3:03 instead of 11:12), and runs the own checks beside the
+sign-off run on the final report's extraction, checked against the sign-off run's (`flow/same_spef.py`). Run
+tail-1 (`runs/tail-1.rst`) ran the chain's tail with these changes on rel-5's layout: SIGNOFF PASS with the same
+record, 41 min 36 s from the router's database to the end against 72 min 36 s in rel-5, but without the hand-off
+views' timing sessions, which their make rules had wrongly counted as up to date (fixed in 423298d). In the table
+below, "rel-5, 2bd34dc" is rel-5's clone: acda940 with 2bd34dc pulled in before the swap round, so every file the
+chain read was 2bd34dc's; later commits change the chain's time and rerun rules, not its layout (tail-1 wrote the
+same record).
 
 **RTL freeze** is declared at commit 72855b3: a later RTL change needs a reason from a report, a review or a
 failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 311.04 x 155.52 um die, 2:1 at
@@ -64,7 +73,7 @@ die and core to it.
 | coverage | 90% lines and branches | 99.24% lines, 99.05% branches | rel-5, 2bd34dc, sign-off run | met |
 | DRC, LVS, antennas, routing | clean | pass: 0 router violations, no judged DRC marker (47,412 markers in rules that stock blocks break too are not judged by sign-off), no LVS short or open (no device extraction: the kit has no LVS deck); antennas: the kit has no rules, and the router's check found none | rel-5, 2bd34dc, sign-off run | met |
 | detailed route time | within the 5 h chain | 2 h 39 min at 12 threads, 33.4 GB peak (rel-4: 2 h 53 min) | rel-5, 2bd34dc, `make signoff` | within the chain |
-| whole chain from a clean checkout | 5 h | 5 h 04 min: the GDS at 4 h 09 min, the sign-off run to 4 h 40 min, then the netlist simulations, the layout report, the read routes and the hand-off views, with side sessions of 1 to 3 threads beside it | rel-5, 2bd34dc, `make signoff SIGNOFF_ARGS=--record` | missed by 4 min |
+| whole chain from a clean checkout | 5 h | 5 h 04 min: the GDS at 4 h 09 min, the sign-off run to 4 h 40 min, then the netlist simulations, the layout report, the read routes and the hand-off views, with side sessions of 1 to 3 threads beside it; rel-6 (a8fca25) stopped in detailed route on a slower day; the tail from the router's database 41 min 36 s in tail-1 (aceddf6, without the hand-off views' timing sessions) against 72 min 36 s | rel-5, 2bd34dc, `make signoff SIGNOFF_ARGS=--record`; rel-6; tail-1 | missed by 4 min; open |
 
 Runs and their records are in `runs/`.
 
