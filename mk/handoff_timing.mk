@@ -24,8 +24,8 @@ HANDOFF_TOLERANCE ?= 2
 # delays are written to 0.01 ps.
 HANDOFF_SDC_TOLERANCE ?= 0.1
 HANDOFF_TIMEOUT ?= 1800
-# Sessions at a time, one thread and about 2 GB each. The sign-off target runs the views after the sign-off run,
-# beside the layout report's LAYOUT_JOBS sessions and the read routes, so that the three fill the 15 cores.
+# Sessions at a time, one thread and about 2 GB each, for make handoff alone; the sign-off target runs the views
+# beside the sign-off run with POST_JOBS sessions.
 HANDOFF_JOBS ?= 10
 HANDOFF_TOOL = timeout $(HANDOFF_TIMEOUT) openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_ENV = HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MACROS="$(FLOW_MACROS)"
