@@ -61,8 +61,9 @@ finish: floorplan
 # below). The release layout leaves out the ORFS metrics reports of every stage and the final report's drop
 # analysis (FLOW_FINISH_SKIP): the sign-off run times, powers and drop-analyses the final database in every mode
 # and corner, and the metrics change no cell (from rel-6's placed database the tree stage wrote the same database
-# with and without them, 5 min sooner without). In the release chain of run rel-5 the final report's metrics and drop analysis took
-# about 9 of its 11 min. The final report still writes the final database, DEF, netlist and extracted SPEF.
+# with and without them, 5 min sooner without). In the release chain of run rel-5 the final report's metrics and
+# drop analysis took about 9 of its 11 min. The final report still writes the final database, DEF, netlist and
+# extracted SPEF.
 FLOW_FILLED = $(FLOW_RESULTS)/5_3_fillcell.odb
 FLOW_SWAPPED = $(FLOW_RESULTS)/5_5_swap.odb
 FLOW_FINISH_SKIP = PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=

@@ -32,8 +32,10 @@ HANDOFF_ENV = HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MA
 
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
-# The layout that a view's sessions read, so that a new database or new parasitics make the views again.
-handoff_layout = $(HANDOFF_ODB) $(HANDOFF_SPEF_DIR)/$(call handoff_corner,$(1)).spef
+# The corner's SPEF, and the layout that a view's sessions read, so that a new database or new parasitics make the
+# views again.
+handoff_spef = $(HANDOFF_SPEF_DIR)/$(call handoff_corner,$(1)).spef
+handoff_layout = $(HANDOFF_ODB) $(call handoff_spef,$(1))
 
 # $(call handoff_run,LOG,COMMAND): runs a session into its log, notes its time and fails with the log's end.
 define handoff_run
@@ -69,7 +71,7 @@ define handoff_measure_rule
 $(HANDOFF_WORK)/measure_$(1).facts: constraints/hqs_$(call handoff_mode,$(1)).sdc flow/handoff_sdc.tcl flow/handoff_timing_common.tcl \
 		$(call handoff_layout,$(1))
 	$$(call handoff_run,$(HANDOFF_WORK)/measure_$(1).log,HANDOFF_STEP=measure HANDOFF_MODE=$(call handoff_mode,$(1)) \
-		HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$(call handoff_corner,$(1)).spef \
+		HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_SPEF=$(call handoff_spef,$(1)) \
 		$(HANDOFF_ENV) $(HANDOFF_TOOL) flow/handoff_sdc.tcl)
 endef
 $(foreach view,$(HANDOFF_SDC_VIEWS),$(eval $(call handoff_measure_rule,$(view))))
@@ -99,7 +101,7 @@ define handoff_view_rule
 $(HANDOFF_WORK)/model_$(1).lib: $(HANDOFF_OUT)/sdc/hqs_$(call handoff_mode,$(1)).sdc flow/handoff_timing.tcl $(call handoff_layout,$(1)) \
 		flow/handoff_timing_common.tcl
 	$$(call handoff_run,$(HANDOFF_WORK)/model_$(1).log,HANDOFF_STEP=model HANDOFF_MODE=$(call handoff_mode,$(1)) \
-		HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$(call handoff_corner,$(1)).spef \
+		HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_SPEF=$(call handoff_spef,$(1)) \
 		HANDOFF_SDC=$$< HANDOFF_MODEL=$$@ $(HANDOFF_ENV) $(HANDOFF_TOOL) flow/handoff_timing.tcl)
 
 $(HANDOFF_OUT)/lib/hqs_$(1).lib: $(HANDOFF_WORK)/model_$(1).lib
@@ -126,7 +128,7 @@ define handoff_check_rule
 $(HANDOFF_WORK)/check_flat_$(1).facts: $(HANDOFF_OUT)/sdc/hqs_$(call handoff_mode,$(1)).sdc flow/handoff_timing_check.tcl \
 		$(call handoff_layout,$(1))
 	$$(call handoff_run,$(HANDOFF_WORK)/check_flat_$(1).log,HANDOFF_STEP=flat HANDOFF_MODE=$(call handoff_mode,$(1)) \
-		HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$(call handoff_corner,$(1)).spef \
+		HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_SPEF=$(call handoff_spef,$(1)) \
 		HANDOFF_SDC=$$< HANDOFF_FACTS=$$@ $(HANDOFF_ENV) $(HANDOFF_CHECK_TOOL))
 
 handoff-check-view-$(1): $(HANDOFF_WORK)/check_flat_$(1).facts $(HANDOFF_OUT)/lib/hqs_$(1).lib
@@ -143,7 +145,7 @@ define handoff_check_sdc_rule
 $(HANDOFF_WORK)/check_sdc_$(1).facts: $(HANDOFF_OUT)/sdc/hqs_$(1).sdc $(HANDOFF_WORK)/measure_$(1).facts \
 		flow/handoff_timing_check.tcl flow/handoff_timing_common.tcl
 	$$(call handoff_try,$(HANDOFF_WORK)/check_sdc_$(1).log,HANDOFF_STEP=flat HANDOFF_MODE=$(call handoff_mode,$(1)) \
-		HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$(call handoff_corner,$(1)).spef \
+		HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_SPEF=$(call handoff_spef,$(1)) \
 		HANDOFF_SDC=$$< HANDOFF_COMMITTED=$(HANDOFF_WORK)/measure_$(1).facts HANDOFF_SDC_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
 		HANDOFF_FACTS=$$@ $(HANDOFF_ENV) $(HANDOFF_CHECK_TOOL))
 endef
