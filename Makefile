@@ -3,7 +3,7 @@ ROOT := $(CURDIR)
 # detailed router's peak of about 37 GB at 12 threads (run eco-2) within the 48 GB.
 THREADS = 12
 
-.PHONY: all ci function-check early-check xprop xprop-selftest signoff same-spef-selftest release
+.PHONY: all ci function-check early-check xprop xprop-selftest se-groups-test se-groups-selftest signoff same-spef-selftest release
 
 all: finish
 
@@ -11,12 +11,14 @@ include $(sort $(wildcard mk/*.mk))
 
 # CI
 # Function checks on the RTL, beside the flow through global placement, the constraints on the placed database
-# in every mode, the floorplan and scan targets and the four-state check. CI places without timing and
+# in every mode, the floorplan and scan targets and the four-state check, then the scan-enable grouping test and
+# its selftest (a second or less). CI places without timing and
 # routability modes in a folder of its own: these checks read the floorplan, the chains and the constraints,
 # and timing figures come from the release flow.
 .PHONY: ci-flow
 ci:
 	$(MAKE) -j2 function-check ci-flow
+	$(MAKE) se-groups-test se-groups-selftest
 
 ci-flow:
 	$(MAKE) -j1 FLOW_WORK=build/ci/flow FLOW_QUICK=1 place early-check flow-check xprop
@@ -26,6 +28,20 @@ function-check:
 
 early-check: place
 	signoff run signoff/hqs.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(THREADS) --out build/signoff-ci/early
+
+# SCAN-ENABLE GROUPING
+# The leaf grouping of flow/scan_stitch.tcl on made-up flops; the selftest changes the procedure in two ways (group
+# limit doubled, halving across the shorter side) and each must fail.
+se-groups-test:
+	tclsh tests/scan/se_groups.tcl
+
+se-groups-selftest:
+	mkdir -p build
+	! tclsh tests/scan/se_groups.tcl limit > build/se_groups_limit.log 2>&1
+	grep -q '^SE GROUPS FAIL' build/se_groups_limit.log
+	! tclsh tests/scan/se_groups.tcl axis > build/se_groups_axis.log 2>&1
+	grep -q '^SE GROUPS FAIL' build/se_groups_axis.log
+	@echo "se-groups-selftest: both changed procedures failed the test"
 
 # FOUR-STATE CHECK
 # Icarus on the synthesised netlist with the kit's cell models; xprop-selftest shows the check fail

@@ -423,13 +423,16 @@ stitches them after global placement.
   flattened.
 * The four asynchronous stages of the reset synchronizers have no scan twin and stay out of the chains
   (``hqs_scan_unscanned.txt``).
-* ``scan_en`` drives one buffer for the flops of each 25 um tile, and repair builds the rest of the tree. A
-  tile with more than ``HQS_SE_FANOUT`` (24) flops splits them into groups of at most that many, halving each
-  group at the median along the longer side of its bounding box, and each group gets a leaf buffer of its own at
-  its centre, behind the tile's buffer. Up to run rel-3 a tile's flops shared one leaf net, which repair kept
-  whole: rel-3's worst leaf drove 86 ``SE`` pins in 12 x 8 um, and once routed its far pins missed the slew limit
-  (0.39 ns at SS against 0.32). On rel-3's placement the grouping gives 488 leaves of 3 to 24 flops, most of
-  13 to 16, under 69 tile buffers.
+* ``scan_en`` drives one buffer for the flops of each 25 um tile, and repair builds the rest of the tree. A tile
+  with more than ``HQS_SE_FANOUT`` (24) flops splits them into groups of at most that many, halving each group at
+  the median along the longer side of its bounding box, and each group gets a leaf buffer of its own at its
+  centre, behind the tile's buffer. Up to run rel-3 a tile's flops shared one leaf net, which repair kept whole:
+  rel-3's worst leaf drove 86 ``SE`` pins in 12 x 8 um, and once routed its far pins missed the slew limit (0.39
+  ns at SS against 0.32). On rel-3's placement the grouping gives 488 leaves of 3 to 24 flops, most of 13 to 16,
+  under 69 tile buffers. ``make se-groups-test`` runs the grouping procedure on made-up flops (rows, columns,
+  rel-3's worst cluster, a full tile, flops on one point) and checks that every flop lands in one group, none over
+  the limit, in bands along the longer side, and that the input order does not matter; ``make se-groups-selftest``
+  shows it fail with the limit doubled and with halving across the shorter side.
 * SDFH has only QN, so every stage inverts. ``hqs_scan_chains.csv`` lists each chain in shift order with the
   number of inversions from ``scan_in`` to each flop, for the scan shift simulation.
 

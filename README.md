@@ -80,11 +80,13 @@ Runs and their records are in `runs/`.
 ## Use
 
 Tools needed: the `signoff` command, OpenROAD-flow-scripts (`FLOW_HOME`) with the ASAP7 platform, Yosys with
-`read_slang`, Verilator, Icarus Verilog, rumur (`make model` only) and Python 3.
+`read_slang`, Verilator, Icarus Verilog, rumur (`make model` only), Python 3 and Tcl (`tclsh`, installed by
+`.ci/run` from Debian's `tcl8.6` where missing).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants, beside the flow through a quick global placement (no timing or routability modes, in `build/ci`), `signoff run --early` on it, the floorplan and scan check and the four-state check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants, beside the flow through a quick global placement (no timing or routability modes, in `build/ci`), `signoff run --early` on it, the floorplan and scan check and the four-state check, then the scan-enable grouping test |
+| `make se-groups-test`, `se-groups-selftest` | the scan-enable leaf grouping of `flow/scan_stitch.tcl` on made-up flops (every flop in one group, none over the limit, bands along the longer side, the same groups in any input order); the selftest doubles the procedure's limit, and halves across the shorter side, and each must fail |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, each restarting from the stage that changed, on the frozen outline and on the 12 threads that the Makefile pins (`THREADS`) |
 | `make layout` | the release layout: the flow through detailed route and filler, the flavor-swap round on the routed database (no cell moves, no wire; run again when the content of its inputs or margins changes), then filler, the final report (without the ORFS metrics and drop analysis, which the sign-off run repeats) and the GDS |
 | `make model`, `make model-selftest` | the Murphi models of the ring protocol and of the pipeline |
