@@ -11,8 +11,11 @@ The latest complete run is rel-5 (a clean checkout of commit acda940, with the s
 frozen at 72855b3). Every slew, capacitance, setup and hold item of its sign-off passed in every mode and
 corner; its own verdict was SIGNOFF FAIL only because the pending list still held two rows for rel-4's misses.
 With the rows removed, the same sign-off ran again on the same build with ``--record``; its verdict is in the
-table below. Each measured figure below is in a table that names its run, so that a later run can replace it in
-place.
+table below. Run rel-7, one ``make signoff`` from a clean checkout of commit 898e1c5, rebuilt the same layout
+(the same final DEF and netlist) and gave SIGNOFF PASS by itself with the same record; its hand-off views, made
+beside its sign-off run from the final report's extraction, are rel-5's (the 14 Liberty views byte for byte),
+so the rel-5 figures below stand for both. Each measured figure below is in a table that names its run, so that a
+later run can replace it in place.
 
 .. list-table::
    :header-rows: 1

@@ -1021,5 +1021,8 @@ rel-5, the round's step pulled in from 2bd34dc before the round ran) met every s
 item: setup +16.2 ps, hold +8.2 ps at FF, slew 0.2987 ns. Its sign-off failed only on the two pending rows left
 from rel-4; with them removed, the same sign-off on the same build gave SIGNOFF PASS in all three modes.
 The release run (``make release``, ``signoff run --release`` on that layout at commit 7b405c7) gave SIGNOFF PASS
-with 28 groups, the record group 18 of 18 against the committed record: release 1.0 is commit 7b405c7. The
-figures above this section are the plan's estimates, and the measured ones are in the run records.
+with 28 groups, the record group 18 of 18 against the committed record: release 1.0 is commit 7b405c7. One
+``make signoff`` from a clean checkout of commit 898e1c5 (run rel-7) then rebuilt the same layout (the same final
+DEF and netlist) and gave SIGNOFF PASS by itself, writing the committed record line for line, in 4 h 18 min
+against the 5 h aimed at. The figures above this section are the plan's estimates, and the measured ones are in
+the run records.

@@ -226,3 +226,25 @@ router's, and DRC is not run until a GDS exists.
      - not routed
      - as rel-5 at global route
      - :doc:`rel-6`
+   * - tail-1
+     - aceddf6 in rel-5's clone, on rel-5's build: only the chain's tail reran
+     - the swap round, filler, final report, GDS and the sign-off run with the own checks beside it: SIGNOFF PASS,
+       the same record, 41 min 36 s from the router's database (rel-5: 72 min 36 s)
+     - +16.2 (SS, func, extracted)
+     - 0
+     - +8.2 ps at FF
+     - 0 at global route
+     - 0 router violations; DRC and LVS pass
+     - as rel-5
+     - :doc:`tail-1`
+   * - rel-7
+     - 898e1c5, clean clone, ``make signoff SIGNOFF_ARGS=--record``, 12 threads, nothing started by hand
+     - GDS and the sign-off run: SIGNOFF PASS (27 groups) with the own checks and the SPEF comparison, in
+       4 h 17 min 54 s; rel-5's layout rebuilt exactly (same final DEF and netlist), the record unchanged
+     - +16.2 (SS, func, extracted)
+     - 0
+     - +8.2 ps at FF
+     - 0 at global route
+     - 0 router violations; DRC and LVS pass
+     - 66,648 cells, 8,736 um2 of cells
+     - :doc:`rel-7`

@@ -9,37 +9,38 @@ macros are reached over APB. The block is one flat ASAP7 level at 850 MHz with `
 ![routed layout](runs/hqs_routed.png)
 
 **Status: signed off. Release 1.0 is commit 7b405c7**: `make release` on run rel-5's layout at that commit gave
-SIGNOFF PASS, 28 groups passed, the record group 18 of 18 against `runs/signoff.csv`. The release chain ran from
-a clean checkout of commit acda940 (run rel-5; the swap round's hold step of commit 2bd34dc was pulled in during detailed
-routing, before the swap round, the first stage that reads it): `make signoff SIGNOFF_ARGS=--record` took the
-frozen RTL to a routed, filled GDS on the frozen outline (a 311.04 x 155.52 um die, 48,372.9 um2 against the
-locked goal of at most 48,373) in 4 h 09 min. Its sign-off run passed every slew, capacitance, setup and hold
-item in all three modes at SS, TT and FF, and failed only on the two rows that `signoff/pending` still held for
-rel-4's misses; with the rows removed (commit 4361bdc) the same sign-off on the same build gave **SIGNOFF PASS**
-(27 groups passed) and wrote `runs/signoff.csv`. Setup has 16.2 ps of margin, hold 8.2 ps at FF, slew 21.3 ps.
-rel-4's two misses were closed at their causes before routing: a 32-sink fanout limit in the flow's SDC, and
-delay ahead of clock gates with early port registers at the tree stage (which this layout did not need: the
-tree left the port registers 37.7 ps early, inside the window). The own checks on the routed netlist pass, and
-the hand-off views (GDS, abstract LEF, late and early Liberty views, netlist, SPEF, stand-alone SDC per mode and
-corner, pin order and register map) were built by the chain's `make handoff` and read back (Liberty views within
-1.53 ps of the flat block at 262 compared slacks, per-corner SDCs within 0.01 ps at 324); `doc/integration.rst`
-describes them. The whole `make signoff` took 5 h 04 min, 4 min over the 5 h aimed at, with side sessions beside
-it.
+SIGNOFF PASS, 28 groups passed, the record group 18 of 18 against `runs/signoff.csv`. **One `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 898e1c5 (run rel-7, `runs/rel-7.rst`) took the frozen RTL
+to SIGNOFF PASS by itself in 4 h 17 min 54 s** at the 12 threads that the Makefile pins: synthesis, floorplan,
+placement, the tree, global and detailed route, filler, the swap round, the final report and the GDS (3 h 48 min),
+then the sign-off run (27 groups passed in all three modes at SS, TT and FF) with the netlist simulations, the
+layout report, the read routes and the hand-off views beside it. Nothing was started by hand. It wrote
+`runs/signoff.csv` as committed, line for line, and rebuilt rel-5's layout exactly (the same final DEF and
+netlist). The die is 311.04 x 155.52 um, 48,372.9 um2 against the locked goal of at most 48,373. Setup has
+16.2 ps of margin, hold 8.2 ps at FF, slew 21.3 ps, the port-register skew 11.7 ps, the clock-pin slew 13.6 ps,
+IR drop 0.24 points. The own checks on the routed netlist pass, and the hand-off views (GDS, abstract LEF, late
+and early Liberty views, netlist, SPEF, stand-alone SDC per mode and corner, pin order and register map) were
+built beside the sign-off run and read back (Liberty views within 1.53 ps of the flat block at 262 compared
+slacks, per-corner SDCs within 0.01 ps at 324); `doc/integration.rst` describes them.
 
-**Open:** no single `make signoff` from a clean checkout has yet ended in SIGNOFF PASS by itself, and none has
-ended within 5 h. rel-5 took 5 h 04 min, its verdict failing only on two stale pending rows. rel-6 (commit
-a8fca25) was stopped 16 min into detailed route, 1 h 42 min in, when this machine ran the same stages 14 to 57%
-slower than during rel-5 (`runs/rel-6.rst`): its tree and global route repeated rel-5 line for line, and at that
-speed the router alone would have taken about 4 h 10 min. Since then the release chain leaves out the ORFS
-metrics reports (the tree stage 5 min sooner with the same database, global route 2.7 min sooner with the same
-log) and the final report's metrics and drop analysis (3:03 instead of 11:12), and runs the own checks beside the
-sign-off run on the final report's extraction, checked against the sign-off run's (`flow/same_spef.py`). Run
-tail-1 (`runs/tail-1.rst`) ran the chain's tail with these changes on rel-5's layout: SIGNOFF PASS with the same
-record, 41 min 36 s from the router's database to the end against 72 min 36 s in rel-5, but without the hand-off
-views' timing sessions, which their make rules had wrongly counted as up to date (fixed in 423298d). In the table
-below, "rel-5, 2bd34dc" is rel-5's clone: acda940 with 2bd34dc pulled in before the swap round, so every file the
-chain read was 2bd34dc's; later commits change the chain's time and rerun rules, not its layout (tail-1 wrote the
-same record).
+The way there: rel-5 (commit acda940 with the swap round's hold step of 2bd34dc pulled in before the swap round)
+built the same layout in 5 h 04 min and failed only on two stale pending rows; rel-6 (a8fca25) was stopped in
+detailed route on a projection that rel-7 showed wrong (`runs/rel-6.rst`, `runs/rel-7.rst`). Between them the
+release chain stopped writing the ORFS metrics reports and the final report's drop analysis, which the sign-off
+run repeats, and runs its own checks beside the sign-off run on the final report's extraction, checked against
+the sign-off run's (`flow/same_spef.py`): the tail from the router's database took 37 min 10 s in rel-7 against
+72 min 36 s in rel-5.
+
+**Open:**
+- The 5 h held with 42 min to spare on the day of rel-7, but this machine's speed varies by stage and hour
+  (synthesis ran 58% and 54% slower than in rel-5 in rel-6 and rel-7, detailed route 6% faster in rel-7). Detailed
+  route is about 2 h 30 min to 2 h 40 min of the chain, and shortening it moves the layout.
+- The tree stage's hold repair takes 7 to 8.5 min to insert 11 buffers (RSZ-0064); not changed, since it moves
+  cells.
+- The 2,226 M1 and M2 spacing markers that the router found when it read route-3's wires back (run eco-2) are
+  unexplained. No stage of the release chain reads routed wires back into the router now: the swap round changes
+  cell flavors only.
+- `make -n signoff` runs the sign-off run, since its recipe calls make (said in the Makefile).
 
 **RTL freeze** is declared at commit 72855b3: a later RTL change needs a reason from a report, a review or a
 failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 311.04 x 155.52 um die, 2:1 at
@@ -50,30 +51,30 @@ die and core to it.
 
 | target | limit | measured | run, commit, command | state |
 |---|---|---|---|---|
-| core clock at SS, setup | 1.176 ns, 35 ps uncertainty, 5% OCV | +16.2 ps in func and bist, +295.8 in shift; extracted | rel-5, 2bd34dc, `make signoff SIGNOFF_ARGS=--record` | met, 16.2 ps of margin |
-| hold | 8 ps uncertainty, FF (sign-off reads every corner) | +8.2 ps at FF in every mode, +20.9 at TT, +27.9 at SS | rel-5, 2bd34dc, `make signoff SIGNOFF_ARGS=--record` | met, 8.2 ps of margin |
-| dispatch throughput | 425 M packets/s | 425.17 | rel-5, 2bd34dc, sign-off run (bench `workload`) | met |
-| push throughput | 425 M packets/s | 425.17 | rel-5, 2bd34dc, sign-off run (bench `workload` and `split`) | met |
-| BIST pass | under 50,000 cycles | 5,172 (RTL), 5,178 to 5,179 (routed netlist) | rel-5, 2bd34dc, `make signoff` (bench `bist`, `make gates-sim`) | met |
-| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the routed netlist | rel-5, 2bd34dc, `make signoff` (bench `bist`, `make gates-sim`) | met |
-| grant to `dsp_valid` | at most 5 cycles | 3 on the routed netlist | rel-5, 2bd34dc, `make signoff` (`make gates-sim`) | met |
-| cells | plan 50,000, ceiling 100,000 | 56,816 after synthesis, 66,648 placed at the end (fill apart), 8,092 hold buffers at global route | rel-5, 2bd34dc, sign-off run | met |
-| scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the routed netlist | rel-5, 2bd34dc, `make signoff` (`make scan-sim`) | met |
-| outline (locked goal) | die at most 48,373 um2, 2:1 | 311.04 x 155.52 um, 48,372.9 um2; core 306.72 x 153.36 um | rel-5, 2bd34dc, sign-off run (`goals`) | met |
-| utilization counting halos | 56% | 55.58% | rel-5, 2bd34dc, `make layout-report` on the sign-off run's parasitics | met |
-| SLVT share | at most 35% of cells | 7.77% of 66,577 logic cells | rel-5, 2bd34dc, `make layout-report` | met |
-| static IR drop | 2% per rail | 1.76% VSS (12.3 mV), 1.38% VDD, at the bumps of `signoff/hqs.power.toml` | rel-5, 2bd34dc, sign-off run | met, 0.24 points of margin |
-| power | none set | 70.72 mW at TT on the bench's workload, 55.63 of it in the macros | rel-5, 2bd34dc, sign-off run | reported |
-| port-register skew | within the sign-off bar (58.8 ps at SS) | 47.1 ps, no port register over | rel-5, 2bd34dc, sign-off run | met, 11.7 ps of margin |
-| clock-pin slew | 60 ps at TT | 46.37 ps | rel-5, 2bd34dc, sign-off run | met, 13.6 ps of margin |
-| slew | 0.32 ns | 0.2987 ns at SS, 0.2347 ns at FF | rel-5, 2bd34dc, sign-off run | met, 21.3 ps of margin |
-| capacitance | 23.04 fF | 10.06 fF | rel-5, 2bd34dc, sign-off run | met |
-| equivalence, crossings | pass | pass | rel-5, 2bd34dc, sign-off run | met |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | rel-5, 2bd34dc, sign-off run | met |
-| coverage | 90% lines and branches | 99.24% lines, 99.05% branches | rel-5, 2bd34dc, sign-off run | met |
-| DRC, LVS, antennas, routing | clean | pass: 0 router violations, no judged DRC marker (47,412 markers in rules that stock blocks break too are not judged by sign-off), no LVS short or open (no device extraction: the kit has no LVS deck); antennas: the kit has no rules, and the router's check found none | rel-5, 2bd34dc, sign-off run | met |
-| detailed route time | within the 5 h chain | 2 h 39 min at 12 threads, 33.4 GB peak (rel-4: 2 h 53 min) | rel-5, 2bd34dc, `make signoff` | within the chain |
-| whole chain from a clean checkout | 5 h | 5 h 04 min: the GDS at 4 h 09 min, the sign-off run to 4 h 40 min, then the netlist simulations, the layout report, the read routes and the hand-off views, with side sessions of 1 to 3 threads beside it; rel-6 (a8fca25) stopped in detailed route on a slower day; the tail from the router's database 41 min 36 s in tail-1 (aceddf6, without the hand-off views' timing sessions) against 72 min 36 s | rel-5, 2bd34dc, `make signoff SIGNOFF_ARGS=--record`; rel-6; tail-1 | missed by 4 min; open |
+| core clock at SS, setup | 1.176 ns, 35 ps uncertainty, 5% OCV | +16.2 ps in func and bist, +295.8 in shift; extracted | rel-7, 898e1c5, `make signoff SIGNOFF_ARGS=--record` | met, 16.2 ps of margin |
+| hold | 8 ps uncertainty, FF (sign-off reads every corner) | +8.2 ps at FF in every mode, +20.9 at TT, +27.9 at SS | rel-7, 898e1c5, `make signoff SIGNOFF_ARGS=--record` | met, 8.2 ps of margin |
+| dispatch throughput | 425 M packets/s | 425.17 | rel-7, 898e1c5, sign-off run (bench `workload`) | met |
+| push throughput | 425 M packets/s | 425.17 | rel-7, 898e1c5, sign-off run (bench `workload` and `split`) | met |
+| BIST pass | under 50,000 cycles | 5,172 (RTL), 5,178 to 5,179 (routed netlist) | rel-7, 898e1c5, `make signoff` (bench `bist`, `make gates-sim`) | met |
+| stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the routed netlist | rel-7, 898e1c5, `make signoff` (bench `bist`, `make gates-sim`) | met |
+| grant to `dsp_valid` | at most 5 cycles | 3 on the routed netlist | rel-7, 898e1c5, `make signoff` (`make gates-sim`) | met |
+| cells | plan 50,000, ceiling 100,000 | 56,816 after synthesis, 66,648 placed at the end (fill apart), 8,092 hold buffers at global route | rel-7, 898e1c5, sign-off run | met |
+| scan chains | 16, at most 700 flops | 16 chains of 128 to 541, each flushed on the routed netlist | rel-7, 898e1c5, `make signoff` (`make scan-sim`) | met |
+| outline (locked goal) | die at most 48,373 um2, 2:1 | 311.04 x 155.52 um, 48,372.9 um2; core 306.72 x 153.36 um | rel-7, 898e1c5, sign-off run (`goals`) | met |
+| utilization counting halos | 56% | 55.58% | rel-7, 898e1c5, `make layout-report` on the sign-off run's parasitics | met |
+| SLVT share | at most 35% of cells | 7.77% of 66,577 logic cells | rel-7, 898e1c5, `make layout-report` | met |
+| static IR drop | 2% per rail | 1.76% VSS (12.3 mV), 1.38% VDD, at the bumps of `signoff/hqs.power.toml` | rel-7, 898e1c5, sign-off run | met, 0.24 points of margin |
+| power | none set | 70.72 mW at TT on the bench's workload, 55.63 of it in the macros | rel-7, 898e1c5, sign-off run | reported |
+| port-register skew | within the sign-off bar (58.8 ps at SS) | 47.1 ps, no port register over | rel-7, 898e1c5, sign-off run | met, 11.7 ps of margin |
+| clock-pin slew | 60 ps at TT | 46.37 ps | rel-7, 898e1c5, sign-off run | met, 13.6 ps of margin |
+| slew | 0.32 ns | 0.2987 ns at SS, 0.2347 ns at FF | rel-7, 898e1c5, sign-off run | met, 21.3 ps of margin |
+| capacitance | 23.04 fF | 10.06 fF | rel-7, 898e1c5, sign-off run | met |
+| equivalence, crossings | pass | pass | rel-7, 898e1c5, sign-off run | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | rel-7, 898e1c5, sign-off run | met |
+| coverage | 90% lines and branches | 99.24% lines, 99.05% branches | rel-7, 898e1c5, sign-off run | met |
+| DRC, LVS, antennas, routing | clean | pass: 0 router violations, no judged DRC marker (47,412 markers in rules that stock blocks break too are not judged by sign-off), no LVS short or open (no device extraction: the kit has no LVS deck); antennas: the kit has no rules, and the router's check found none | rel-7, 898e1c5, sign-off run | met |
+| detailed route time | within the 5 h chain | 2 h 31 min 51 s (the router 2 h 29 min 32 s) at 12 threads, 33.2 GB peak (rel-5: 2 h 41 min) | rel-7, 898e1c5, `make signoff` | within the chain |
+| whole chain from a clean checkout | 5 h | 4 h 17 min 54 s: the GDS at 3 h 48 min, the sign-off run to 4 h 16 min with the netlist simulations, the layout report, the read routes and the hand-off views beside it, then the SPEF comparison; nothing else on the machine (rel-5: 5 h 04 min) | rel-7, 898e1c5, `make signoff SIGNOFF_ARGS=--record` | met, 42 min of margin |
 
 Runs and their records are in `runs/`.
 
