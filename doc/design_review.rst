@@ -4,7 +4,7 @@ Design review
 Before any design work the plan was read against the requirements and the locked limits, to break it with
 concrete cases: area and pins against the floorplan, timing budgets across boundaries and corners, clocks and
 power, and the design's own hazards. R1 to R13 come from that reading. C1 to C4 come from a second reading of the
-fixed plan. Every fix stands in the Design plan and, where it shows at the ports, in the Interface specification.
+fixed plan. L1 to L4 come from reading the landed design after run eco-2. Every fix stands in the Design plan and, where it shows at the ports, in the Interface specification.
 The last column gives the testbench run, model or flow run that covers each finding and its result.
 
 .. list-table::
@@ -176,3 +176,37 @@ The last column gives the testbench run, model or flow run that covers each find
        synchronous resets and clock-gate enables.
      - resets run (reset in each cycle of an APB transfer)
      - passed: resets run (6055ca7)
+   * - L1
+     - ``make signoff`` signed off the route without the post-route rounds, so the committed flow did not rebuild
+       the signed-off layout (run eco-2's rounds were started by hand).
+     - high
+     - The release layout (``make layout``) runs every stage that the signed-off layout needs, the swap round on
+       the routed database among them, and ``make signoff`` builds it before the sign-off run.
+     - one ``make signoff`` from a clean checkout
+     - SIGNOFF PASS by itself in 4 h 18 min, the record unchanged (run rel-7, 898e1c5)
+   * - L2
+     - The outline was derived again at each synthesis (``FLOW_CORE`` empty by default), so a change in synthesis
+       moved the die.
+     - high
+     - The 306.72 x 153.36 um core in the 311.04 x 155.52 um die is the flow's default; the derivation stays in
+       the plan. The floorplan check holds die, core and 2:1 to the frozen values.
+     - CI floorplan check (``make flow-check``), on the frozen outline and on another
+     - passes on the frozen outline (every CI run); fails on route-3's 315.36 x 157.68 um die
+       (run pdn-1)
+   * - L3
+     - R9, R11 and R12 still said that the routed drop analysis, the latency on the routed netlist and the route
+       length from each store macro's read outputs to the read data register were not measured.
+     - low
+     - Measure each on the final layout and bring the rows up to date.
+     - sign-off drop analysis, ``make gates-sim``, ``make read-routes``
+     - R9, R11 and R12 above hold the figures of runs rel-2 and rel-5
+   * - L4
+     - The chain from the router's database through the swap round and the split round had never run end to end,
+       and the stepped route's failure branch (markers left) had never been seen to fail.
+     - medium
+     - The release chain runs the swap round on the router's database; the split round is not part of it, since
+       the swap round's layout met every slew (runs rel-5 and rel-7). A damaged window must make the stepped
+       route stop.
+     - one ``make signoff`` from a clean checkout; ``make eco-route-selftest``
+     - the chain through the swap round: SIGNOFF PASS (runs rel-5 and rel-7); the stepped route stopped with 27
+       markers left on a window with an M1 obstruction (7659496, on rel-2's route)
