@@ -37,10 +37,10 @@ se-groups-test:
 
 se-groups-selftest:
 	mkdir -p build
-	! tclsh tests/scan/se_groups.tcl limit > build/se_groups_limit.log 2>&1
-	grep -q '^SE GROUPS FAIL' build/se_groups_limit.log
-	! tclsh tests/scan/se_groups.tcl axis > build/se_groups_axis.log 2>&1
-	grep -q '^SE GROUPS FAIL' build/se_groups_axis.log
+	for mutant in limit axis; do \
+		! tclsh tests/scan/se_groups.tcl $$mutant > build/se_groups_$$mutant.log 2>&1 || exit 1; \
+		grep -q '^SE GROUPS FAIL' build/se_groups_$$mutant.log || exit 1; \
+	done
 	@echo "se-groups-selftest: both changed procedures failed the test"
 
 # FOUR-STATE CHECK

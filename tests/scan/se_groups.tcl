@@ -44,9 +44,8 @@ eval $groups_text
 # An instance is a command that answers getLocation and getName, as an odb instance does.
 set made 0
 proc flop {x y} {
-    global made locations
+    global made
     set name flop_[incr made]
-    dict set locations $name [list $x $y]
     proc $name {method} [format {
         switch -- $method {
             getLocation { return {%d %d} }
@@ -55,6 +54,15 @@ proc flop {x y} {
         }
     } $x $y $name]
     return $name
+}
+
+# 0 to n - 1
+proc range {n} {
+    set values {}
+    for {set i 0} {$i < $n} {incr i} {
+        lappend values $i
+    }
+    return $values
 }
 
 set failures 0
@@ -101,29 +109,29 @@ proc check_bands {name groups axis} {
 
 # CASES
 # At or under the limit: one group, the flops as given.
-set few [lmap i {0 1 2 3 4} { flop [expr {$i * 540}] 0 }]
+set few [lmap i [range 5] { flop [expr {$i * 540}] 0 }]
 set one [hqs_se_groups $few 24]
 check few/one [expr {[llength $one] == 1 && [lindex $one 0] eq $few}] "[llength $one] group of [llength [lindex $one 0]]"
-set exact [lmap i [lrange [lsearch -all [lrepeat 24 x] x] 0 end] { flop [expr {$i * 270}] 1080 }]
+set exact [lmap i [range 24] { flop [expr {$i * 270}] 1080 }]
 check exact/one [expr {[llength [hqs_se_groups $exact 24]] == 1}] "24 flops at a limit of 24"
 
 # A row of 100 flops 12 um wide and 1 um tall splits along x into bands.
-set row [lmap i [lsearch -all [lrepeat 100 x] x] { flop [expr {$i * 120}] [expr {($i % 4) * 270}] }]
+set row [lmap i [range 100] { flop [expr {$i * 120}] [expr {($i % 4) * 270}] }]
 check_bands row [check_groups row $row 24] 0
 
 # A column, 2 um wide and 50 um tall, splits along y.
-set column [lmap i [lsearch -all [lrepeat 60 x] x] { flop [expr {($i % 3) * 500}] [expr {$i * 830}] }]
+set column [lmap i [range 60] { flop [expr {($i % 3) * 500}] [expr {$i * 830}] }]
 check_bands column [check_groups column $column 16] 1
 
 # rel-3's worst leaf: 86 flops in 12 x 8 um, at random places (fixed seed), and a full 25 um tile of 300.
 expr {srand(11)}
-set cluster [lmap i [lsearch -all [lrepeat 86 x] x] { flop [expr {int(rand() * 12000)}] [expr {int(rand() * 8000)}] }]
+set cluster [lmap i [range 86] { flop [expr {int(rand() * 12000)}] [expr {int(rand() * 8000)}] }]
 check_groups cluster $cluster 24
-set tile [lmap i [lsearch -all [lrepeat 300 x] x] { flop [expr {int(rand() * 25000)}] [expr {int(rand() * 25000)}] }]
+set tile [lmap i [range 300] { flop [expr {int(rand() * 25000)}] [expr {int(rand() * 25000)}] }]
 check_groups tile $tile 24
 
 # Equal places: 50 flops on one point still split by name.
-set stack [lmap i [lsearch -all [lrepeat 50 x] x] { flop 5000 5000 }]
+set stack [lmap i [range 50] { flop 5000 5000 }]
 check_groups stack $stack 24
 
 # The order of the input does not change the groups.
@@ -132,8 +140,9 @@ set a [lmap group [hqs_se_groups $cluster 24] { lsort $group }]
 set b [lmap group [hqs_se_groups $shuffled 24] { lsort $group }]
 check order [expr {$a eq $b}] "the same [llength $a] groups from the flops in another order"
 
+set tag [expr {$mutant ne "" ? " (mutant $mutant)" : ""}]
 if {$failures} {
-    puts "SE GROUPS FAIL: $failures checks failed[expr {$mutant ne "" ? " (mutant $mutant)" : ""}]"
+    puts "SE GROUPS FAIL: $failures checks failed$tag"
     exit 1
 }
-puts "SE GROUPS PASS[expr {$mutant ne "" ? " (mutant $mutant)" : ""}]"
+puts "SE GROUPS PASS$tag"
