@@ -4,8 +4,11 @@ Design review
 Before any design work the plan was read against the requirements and the locked limits, to break it with
 concrete cases: area and pins against the floorplan, timing budgets across boundaries and corners, clocks and
 power, and the design's own hazards. R1 to R13 come from that reading. C1 to C4 come from a second reading of the
-fixed plan. L1 to L4 come from reading the landed design after run eco-2. Every fix stands in the Design plan and, where it shows at the ports, in the Interface specification.
-The last column gives the testbench run, model or flow run that covers each finding and its result.
+fixed plan. L1 to L4 come from reading the landed design after run eco-2, and L5 to L7 from reading release 1.0
+after its release check. E1 to E5 come from reading the release 1.1 change (a doorbell overrun stops its queue)
+against the released RTL, model and worst paths before the change was made. Every fix stands in the Design plan
+and, where it shows at the ports, in the Interface specification. The last column gives the testbench run, model
+or flow run that covers each finding and its result.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +213,84 @@ The last column gives the testbench run, model or flow run that covers each find
      - one ``make signoff`` from a clean checkout; ``make eco-route-selftest``
      - the chain through the swap round: SIGNOFF PASS (runs rel-5 and rel-7); the stepped route stopped with 27
        markers left on a window with an M1 obstruction (7659496, on rel-2's route)
+   * - L5
+     - The integration notes still said that the chain's own verdict failed on stale pending rows (rel-5) and
+       listed that under what was not signed off, although rel-7 had passed by one ``make signoff`` from a clean
+       checkout.
+     - low
+     - The notes give rel-7's figures and the release check of 75962de, and the item is gone from the list.
+     - run rel-7; release check of 75962de (``make signoff SIGNOFF_ARGS=--release`` from a clean checkout)
+     - rel-7: SIGNOFF PASS by itself (898e1c5); release check: SIGNOFF PASS, 29 groups, every own check passing,
+       4 h 12 min 11 s
+   * - L6
+     - The README opened with three paragraphs of run history before its targets table, so a reader of the
+       hand-off met the history before the design's state.
+     - low
+     - The README opens with the design, the layout picture, a status that names the releases and their commits,
+       and the targets table. The history moved to the release history in the run records, every fact with its
+       run.
+     - reading of the README against the hand-off requirements
+     - done
+   * - L7
+     - No skew plan between the macro and register clocks. On the worst setup path the launching store macro's
+       clock pin is at 0.523 ns (late) and the capturing ``eligible[42]`` at 0.434 ns (early), behind ten
+       ``BUFx12`` delay buffers on the register trunk and six above the leaf of the macro's branch.
+     - medium
+     - The floorplan notes state the plan (each macro at the register mean or up to 20 ps earlier) with the
+       figures that set it: +16.2 ps on the read side at SS, +18.8 ps for hold at the macro inputs at FF, +55.7 ps
+       for setup at the macro inputs at SS. Nothing changes in release 1.0.
+     - timing session on rel-7's final database and parasitics with the sign-off constraints, reading the clock
+       arrival at every macro and register clock pin at SS and FF
+     - store macros at 478.7 ps on average against the registers' 478.2 ps at SS. The worst pair is 28.4 ps
+       apart, and 60.5 ps of its 88.9 ps come from the derate on two branches that share only the clock pin.
+   * - E1
+     - The refill branch sets ``eligible[q]`` two cycles after a grant without the ordinary check. A stop term in
+       the ordinary check alone lets a queue that is alone in its level, or one of two alternating, be granted
+       every fourth cycle after its overrun for as long as its producer pushes.
+     - high
+     - The overrun flag stops both branches: the enable that the refill takes from the granted queue is the
+       queue's enable with its flag clear.
+     - bench run overrun (one queue alone at its level with a full ring and a producer that keeps pushing, two
+       queues alternating in one level); the mutant with the term missing from the refill branch
+     - not run yet
+   * - E2
+     - The refill branch is the worst setup path (+16.2 ps at SS, through the refill select and the final
+       AOI21). One more gate in series costs 17 to 31 ps, and a wider final gate or a re-synthesised copy of the
+       cone misses timing or moves start cells.
+     - high
+     - The stop term enters on the early side of ``eligible[q]``, for example its synchronous clear, and the
+       refill data input stays as it is. Its slack is read on release 1.0's database before the change. A start
+       cell that is replaced is listed under the frozen table's exceptions with its reason.
+     - eco1 sign-off run (setup in ``func`` and ``bist`` at SS, the frozen placement and clock tree, no cell
+       moved)
+     - not run yet
+   * - E3
+     - The flag is set two cycles after the doorbell is decided, when the arbiter has already sampled the queue's
+       eligible bit, so one grant can follow the doorbell's response. Without a stated window the model and the
+       testbench have no outcome to check.
+     - medium
+     - The Interface specification (section Overrun) states the window from the edge R that takes the response:
+       the flag is set at R or before, at most one packet is granted after R and only at R+1, and with
+       ``dsp_ready`` high at most one packet of the queue reaches the port after R, at R+4 at the latest.
+     - bench run overrun (packets dispatched after the response, counted per queue); reference model
+     - not run yet
+   * - E4
+     - A clear by any QSTATUS write loses an overrun that lands between software's read and its write, and the
+       queue is served again unseen.
+     - medium
+     - A QSTATUS write clears the flag only when its ``[7:0]`` equal the queue's doorbell index at that edge, and
+       an overrunning doorbell at the same edge wins.
+     - bench run clear (a stale and a current index, a clear racing a doorbell); the mutants with a clear that
+       wins over the doorbell and with a clear without the index compare
+     - not run yet
+   * - E5
+     - The reference model stops predicting the flag once the read index passes the doorbell index, and after
+       every QSTATUS write, so no case with traffic around an overrun can be generated. A sign-off configuration
+       that keeps the released design description judges release 1.0's sources, not release 1.1's.
+     - medium
+     - The model predicts the flag exactly (set only by a doorbell, cleared by a matching QSTATUS write, ``rst_n``
+       or the end of BIST), and the test cases are generated again from it. The ECO's own configuration names the
+       patched copies of the RTL and testbench.
+     - release 1.1 bench runs on the patched copies; eco1 sign-off run (bench, gate simulation, coverage,
+       mutants, equivalence, RTL comparison)
+     - not run yet

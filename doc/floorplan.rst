@@ -165,6 +165,87 @@ The tree stage runs the platform's tree builder with hooks before and after it:
   step inserted nothing;
 - then setup and hold repair with their margins, and legalization.
 
+Macro and register clocks
+-------------------------
+
+The macros are clocked at the same latency as the registers that they exchange data with, or up to 20 ps
+earlier, never later. Each direction of transfer sets a limit, and only one of them gains from a late macro:
+
+- Read side. A store macro's read data leaves 240 ps after its clock at SS (218 ps in the typical-only view, with
+  the 10% macro derate). The two slice 0 macros hold the packet header, and their outputs feed the refill compare
+  into ``u_queue_state.eligible[q]`` in the same cycle, through 759 ps of logic on the worst path. Of the 1,176 ps
+  period, less 35 ps of uncertainty and 37 ps of setup, 105 ps are left for the clock, so every picosecond by
+  which the macro's clock trails the capturing register's comes off this path. The other 14 store macros feed
+  only the read data register and their collars' BIST compare, with at least 247 ps of slack.
+- Hold at the macro inputs. The store macros' Liberty view gives every input a hold time of 50 ps, and the write
+  data comes from the AXI holding registers through a few gates. A macro clock later than its launching register
+  costs hold one for one. The flow's SDC already aims 20 ps higher at the macro pins (section Hold buffers).
+- Setup at the macro inputs. This is the only transfer that gains from a late macro clock.
+
+Moving a macro's clock X ps earlier gains X on the read side and on hold at its inputs, and loses X on setup at
+its inputs. The two setup figures below balance at about 20 ps early, which sets the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - worst path in rel-7
+     - slack
+   * - read side, SS setup
+     - bank 1 slice 0 ``rd_out[7]`` to ``eligible[42]`` (bank 0 slice 0 has 42.2 ps on the same paths)
+     - +16.2 ps, with 88.9 ps of the 105 ps spent on the clock
+   * - hold at the macro inputs, FF
+     - ``u_axi_front.g_hold[1].data[50]`` to bank 0 slice 4 ``wd_in[50]``, the macro clock 51 ps after the
+       register's once the reconvergence credit (16.8 ps) is taken
+     - +18.8 ps
+   * - setup at the macro inputs, SS
+     - ``u_queue_state.g_queue[27].read_count[1]`` to bank 1 slice 5 ``addr_in[0]``
+     - +55.7 ps
+
+The tree builder splits the ``clk`` net at its pin into two trees, which its log calls the one for macros (328
+sinks) and the one for registers (``clk_regs``, 792 sinks). In the final database the first carries the 276 clock
+gates that hang from the top tree, the 22 macro gates among them, and the second the ungated registers, the
+``eligible`` bits among them. The builder then balances the two with delay buffers, 95 of them in rel-7 (CTS-0036).
+Ten ``BUFx12`` (``delaybuf_85`` to ``delaybuf_94``) stand between the pin and the register tree's root, and the
+gate branches with the shortest subtrees get chains of their own. A macro's gate drives only its macro, so its
+branch is short: the gate of bank 1 slice 0 sits behind six (``delaybuf_17`` to ``delaybuf_22``) above its leaf
+buffer and one more (``delaybuf_16``) below it. Before the macro pins stayed on the tree, the same balancer had put
+570 ps ahead of each macro gate and hold missed by 484 ps at every store input (runs cts-1 and cts-2).
+
+On average the signed-off tree meets the plan. Taking each clock pin at the mean of its early and late arrival,
+as the port budgets do, the 16 store macros stand close to the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins (rel-7)
+     - SS (ps)
+     - FF (ps)
+   * - registers, mean and range
+     - 478.2, 431.2 to 533.2
+     - 287.4, 256.5 to 321.8
+   * - store macros, mean and range
+     - 478.7, 432.4 to 499.6
+     - 284.9, 256.0 to 299.9
+   * - bank 1 slice 0, late and early
+     - 523.1 and 461.9
+     - 303.4 and 268.5
+   * - ``eligible[42]``, late and early
+     - 494.0 and 434.2
+     - 286.9 and 253.0
+
+The worst read path joins a macro 14 ps after the register mean to a register 14 ps before it, 28.4 ps apart.
+The path still pays 88.9 ps (the macro's pin at 0.523 ns late against the register's at 0.434 ns early), because
+the two trees share nothing but the clock pin. The 5% derate then applies to both whole branches without any
+reconvergence credit, and 60.5 ps of the 88.9 ps are derate. A path inside one tree gets that credit back for its
+common part, 33.1 ps on the worst hold path between two dispatch registers under one gate.
+
+We change nothing in release 1.0 for this, and the release 1.1 ECO keeps the tree, so the refill branch keeps its
++16.2 ps. A tree that shares more trunk between the gates and the ungated registers, or moves the slice 0 macros
+ahead of the mean, would return part of the 88.9 ps. Neither was tried. The figures above were read from rel-7's
+final database and parasitics with the sign-off constraints in a timing session of their own, which gave the
+sign-off run's +16.16 ps on the worst path.
+
 Hold buffers
 ------------
 

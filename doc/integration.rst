@@ -7,15 +7,14 @@ its APB slave at 100 MHz on ``pclk``. Producers reach it over AXI4 from the sout
 to its north, and APB and test control come in from the west. The ports and registers are specified in the
 Interface specification, and the design behind them in the Design plan.
 
-The latest complete run is rel-5 (a clean checkout of commit acda940, with the swap round of 2bd34dc, on the RTL
-frozen at 72855b3). Every slew, capacitance, setup and hold item of its sign-off passed in every mode and
-corner; its own verdict was SIGNOFF FAIL only because the pending list still held two rows for rel-4's misses.
-With the rows removed, the same sign-off ran again on the same build with ``--record``; its verdict is in the
-table below. Run rel-7, one ``make signoff`` from a clean checkout of commit 898e1c5, rebuilt the same layout
-(the same final DEF and netlist) and gave SIGNOFF PASS by itself with the same record; its hand-off views, made
-beside its sign-off run from the final report's extraction, are rel-5's (the 14 Liberty views byte for byte),
-so the rel-5 figures below stand for both. Each measured figure below is in a table that names its run, so that a
-later run can replace it in place.
+Release 1.0 is commit 7b405c7, on the RTL frozen at 72855b3. Its layout was first built by run rel-5, and run
+rel-7, one ``make signoff`` from a clean checkout of commit 898e1c5, rebuilt it exactly (the same final DEF and
+netlist) and gave SIGNOFF PASS by itself, writing the committed record unchanged. Its hand-off views, made beside
+its sign-off run from the final report's extraction, equal rel-5's (the 14 Liberty views byte for byte). The
+release check of 75962de, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, rebuilt the same layout
+once more (the same final netlist) and gave SIGNOFF PASS with the release bars, its own checks and the hand-off
+checks passing, with the same figures. The figures below are rel-7's. Each measured figure is in a table that
+names its run, so that a later run can replace it in place.
 
 .. list-table::
    :header-rows: 1
@@ -26,22 +25,38 @@ later run can replace it in place.
      - run
    * - die
      - 311.04 x 155.52 um (48,372.9 um2), fixed at RTL freeze
-     - rel-5
+     - rel-7
    * - core
      - 306.72 x 153.36 um, 2.16 um in from the east and west edges and 1.08 um from the north and south edges
-     - rel-5
+     - rel-7
    * - standard cells
      - 66,648 placed, fill apart
-     - rel-5
+     - rel-7
    * - utilization counting halos
      - 55.58% (goal 56%)
-     - rel-5
+     - rel-7
    * - SLVT share
      - 7.77% of 66,577 logic cells (limit 35%)
+     - rel-7
+   * - sign-off verdict, record run
+     - SIGNOFF PASS, 27 groups
+     - rel-7
+   * - sign-off verdict, release
+     - SIGNOFF PASS, 28 groups, record 18 of 18 (``make release`` on rel-5's layout, commit 7b405c7)
      - rel-5
-   * - sign-off verdict
-     - SIGNOFF PASS, 27 groups (record run); release run SIGNOFF PASS, 28 groups; release 1.0 is commit 7b405c7
-     - rel-5
+   * - sign-off verdict, release check
+     - SIGNOFF PASS, 29 groups (lock, goals 4 of 4, record 18 of 18), from a clean checkout in 4 h 12 min 11 s
+     - release check of 75962de
+
+Release 1.1
+-----------
+
+Release 1.1 changes one function of the block and is built as an ECO on release 1.0's routed database. A queue
+whose doorbell overran is not granted until software clears its overrun flag, and a QSTATUS write clears the flag
+only when its ``[7:0]`` carry the doorbell index that software read (Interface specification, section Overrun).
+A driver written for release 1.0 may never have cleared the flag, since the flag stopped nothing there, or may have
+cleared it with any value. Under release 1.1 such a queue stays stopped, so the driver must read QSTATUS of a
+flagged queue and write back its ``[7:0]``.
 
 Hand-off views
 --------------
@@ -98,9 +113,10 @@ The build fails when a view does not load or does not agree with the layout or w
      -
 
 Every check was seen to fail on a damaged copy of its view (``make handoff-selftest`` and
-``make handoff-timing-selftest``). The views of rel-5's layout were built by the chain's ``make handoff`` on the parasitics of
-its sign-off run, and every read-back check passed: the Liberty views came within 1.53 ps of the flat block at
-262 compared slacks, and the per-corner SDCs within 0.01 ps at 324.
+``make handoff-timing-selftest``). The views of the release layout were built by the chain's ``make handoff`` in
+rel-7 and again in the release check of 75962de, and every read-back check passed both times. In rel-7 the
+Liberty views came within 1.53 ps of the flat block at 262 compared slacks, and the per-corner SDCs within 0.01 ps
+at 324.
 
 Some rules for using the views:
 
@@ -178,16 +194,16 @@ neighbours with that mean arrival.
      - run
    * - mean ``clk`` arrival at the registers
      - 478.2 ps at SS, 355.1 ps at TT, 287.4 ps at FF
-     - rel-5
+     - rel-7
    * - mean ``pclk`` arrival at the registers
      - 141.9 ps at SS, 102.7 ps at TT, 81.1 ps at FF
-     - rel-5
+     - rel-7
    * - port registers of ``clk`` against the mean, SS
      - 47.1 ps at worst, limit 58.8 ps (5% of the period)
-     - rel-5
+     - rel-7
    * - slew at a register clock pin, TT
      - 46.37 ps at worst, limit 60 ps
-     - rel-5
+     - rel-7
 
 Resets
 ------
@@ -360,10 +376,10 @@ in each mode and corner (``build/handoff/check.txt``).
      - run
    * - setup at SS
      - +16.2 ps ``func`` and ``bist``, +295.8 ps ``shift``
-     - rel-5
+     - rel-7
    * - hold at TT and FF
      - +20.9 ps at TT and +8.2 ps at FF in ``func`` and ``shift``, +22.6 / +8.2 ps in ``bist``
-     - rel-5
+     - rel-7
 
 Power
 -----
@@ -423,19 +439,19 @@ The drop analysis assumed the GPU's bumps below. The bump points are written fro
      - run
    * - static drop, VSS
      - 1.76% (12.3 mV), at the west descriptor macro ``u_descriptors.g_word[1]``
-     - rel-5
+     - rel-7
    * - static drop, VDD
      - 1.38% (9.6 mV), at the same macro
-     - rel-5
+     - rel-7
    * - power at TT, bench workload
      - 70.72 mW, 55.63 mW of it in the macros
-     - rel-5
+     - rel-7
    * - dynamic drop
      - not measured
      -
 
 The limit is 2% per rail, and the block's figure takes the bumps as ideal sources. The drop of the package and
-the bumps adds to it, so the 2% is shared between the top and the block. With rel-5's figures the top has at
+the bumps adds to it, so the 2% is shared between the top and the block. With rel-7's figures the top has at
 most 0.24 points on VSS and 0.62 points on VDD. A copy placed so that the GPU's bumps fall elsewhere over it,
 or in another orientation, is fed at other points, and its drop has to be analysed again.
 
@@ -458,13 +474,13 @@ flops left out.
      - run
    * - chain lengths
      - 128 to 541 flops, each flushed by a shift simulation of the routed netlist
-     - rel-5
+     - rel-7
    * - setup in ``shift`` at SS
      - +295.8 ps
-     - rel-5
+     - rel-7
    * - hold in ``shift`` at FF
      - +8.2 ps
-     - rel-5
+     - rel-7
 
 ``scan_en`` and ``test_mode`` are held at 0 in functional use. In shift both are 1. ``scan_en`` selects the scan
 input of each flop and opens all clock gates through their test enables. ``test_mode`` holds the macros' chip
@@ -515,16 +531,16 @@ counted in CPL_ERR.
      - run
    * - cycles of a pass, RTL testbench
      - 5,172 (limit under 50,000)
-     - rel-5
+     - rel-7
    * - cycles of a pass, routed netlist without delays
      - 5,178 to 5,179, about 6.1 us at 850 MHz
-     - rel-5
+     - rel-7
    * - stuck bit flagged for its macro alone
      - 20 of 20 macros, RTL and routed netlist
-     - rel-5
+     - rel-7
    * - ``bist`` mode at SS and FF
      - setup +16.2 ps, hold +8.2 ps at FF
-     - rel-5
+     - rel-7
 
 Over and around the block
 -------------------------
@@ -551,7 +567,7 @@ partial placement blockages. They are inside the outline and need nothing from t
 Open items
 ----------
 
-The rel-5 record run met every group. Its thinnest margins:
+Run rel-7 and the release check of 75962de met every group. The thinnest margins:
 
 .. list-table::
    :header-rows: 1
@@ -565,27 +581,27 @@ The rel-5 record run met every group. Its thinnest margins:
    * - hold at FF
      - +8.2 ps, between two dispatch hold registers
      - 0 ps
-     - rel-5
+     - rel-7
      - met
    * - setup at SS
      - +16.2 ps, from a store macro's read data to a queue-state eligibility register
      - 0 ps
-     - rel-5
+     - rel-7
      - met
    * - port-register skew at SS
      - 47.1 ps
      - 58.8 ps
-     - rel-5
+     - rel-7
      - met, 11.7 ps left
    * - slew at SS
      - 0.2987 ns
      - 0.32 ns
-     - rel-5
+     - rel-7
      - met, 21.3 ps left
    * - static drop, VSS
      - 1.76%
      - 2%
-     - rel-5
+     - rel-7
      - met, 0.24 points left for the top
 
 Flat timing of a block inside a top can read hold a few picoseconds worse than the block alone; the block's
@@ -593,12 +609,9 @@ Flat timing of a block inside a top can read hold a few picoseconds worse than t
 
 What has not been checked or is not signed off:
 
-- The chain's own verdict. The ``make signoff`` of rel-5 ended in SIGNOFF FAIL on two stale pending rows alone;
-  the PASS comes from the same sign-off run again on the same build with the rows removed, and from the release
-  run after it.
 - The macros. They are the kit's fake memories, with typical-only timing, assumed power and no layout.
-- DRC. 47,412 markers in rules that stock blocks also break were not judged (rel-5); rel-3's run drew 103 of the
-  die's 512 windows.
+- DRC. 47,412 markers in rules that stock blocks also break were not judged (rel-5 and rel-7). Run rel-3 drew
+  103 of the die's 512 windows.
 - LVS. Only shorts and opens were checked, since the kit has no LVS deck for device extraction.
 - Antennas. The kit has no antenna rules, and the router's check found no violation.
 - Supply drop. The analysis is static with ideal sources at the assumed bumps, and dynamic drop was not

@@ -7,6 +7,10 @@ return the reservation credit of a dispatched packet. Descriptors, status and BI
 gives everything that is seen at the ports and registers. ``NUM_QUEUES`` (``NQ``) is 48, read from the ID register. The design
 behind it is given in the Design plan.
 
+This note describes release 1.1, an engineering change of release 1.0 in which a doorbell overrun stops its queue.
+What release 1.1 changed is marked "changed in release 1.1" with the behaviour of release 1.0 beside it, and
+everything else holds for both releases.
+
 Ports
 -----
 
@@ -169,25 +173,73 @@ example while ``axi_bready`` is low).
 Doorbells
 ~~~~~~~~~
 
-A doorbell records the queue's write index and has no effect on eligibility. If the doorbell index is more than 8
-ahead of the queue's read index (modulo 256) at the doorbell, the queue's overrun flag is set. A read index that
-moves later does not set it. Software reads the indices and the flag in QSTATUS.
+A doorbell records the queue's write index. If the doorbell index is more than 8 ahead of the queue's read index
+(modulo 256) at the doorbell, the queue's overrun flag is set. A read index that moves later does not set it, and
+a later doorbell that is not ahead does not clear it. A refused doorbell has no effect. Software reads the indices
+and the flag in QSTATUS.
+
+Changed in release 1.1: a queue whose overrun flag is set is not granted (section Overrun). In release 1.0 a
+doorbell had no effect on eligibility.
 
 Queues and arbitration
 ----------------------
 
-A queue is eligible when it is enabled, the slot at its read pointer is valid, the head packet's count is loaded,
-and its credit is at least the head count. Eligibility is evaluated every cycle from registered state. The arbiter
-grants at most one eligible queue every two cycles. The highest priority level (15 is highest) that has an eligible
-queue wins, and inside a level the queues are served round robin, starting after the queue last granted in that
-level. After ``rst_n`` the first grant in a level goes to its lowest-numbered eligible queue. A grant debits the
-head count from the queue's credit, clears the slot's valid bit and body flag, and advances the read pointer. One
-queue alone can be granted every fourth cycle, and two or more eligible queues are granted every second cycle.
+A queue is eligible when it is enabled, its overrun flag is clear (changed in release 1.1), the slot at its read
+pointer is valid, the head packet's count is loaded, and its credit is at least the head count. Eligibility is
+evaluated every cycle from registered state. The arbiter grants at most one eligible queue every two cycles. The
+highest priority level (15 is highest) that has an eligible queue wins, and inside a level the queues are served
+round robin, starting after the queue last granted in that level. After ``rst_n`` the first grant in a level goes
+to its lowest-numbered eligible queue. A grant debits the head count from the queue's credit, clears the slot's
+valid bit and body flag, and advances the read pointer. One queue alone can be granted every fourth cycle, and two
+or more eligible queues are granted every second cycle.
 
 Credit is a signed 25-bit counter. It is set by the quota and changed by grants (minus the count), completions
 (plus the count) and quota writes (plus the new quota less the old). The first quota write after ``rst_n`` or after
 BIST adds the whole new quota. Credit may stand below zero after a quota is lowered, and the queue then waits until
 completions raise it.
+
+Overrun
+~~~~~~~
+
+Changed in release 1.1. A queue whose overrun flag (QSTATUS ``[26]``) is set is not granted. A producer whose
+doorbell ran more than eight packets ahead of the ring has lost track of it, so software must see the flag before
+the queue is served again. The flag stops every grant of the queue, the one that would follow the refill of its
+next head packet included. Pushes and doorbells to the queue are taken under the usual rules while it is stopped.
+In release 1.0 the flag was reported in QSTATUS only and did not stop the queue.
+
+The flag is set only by a doorbell (section Doorbells). It is cleared by any of these:
+
+- A QSTATUS write of the queue whose ``pwdata[7:0]`` equals the queue's doorbell index (QSTATUS ``[7:0]``) at the
+  core edge at which the write takes effect. The other data bits are ignored. A write with another index leaves
+  the flag as it is and completes without PSLVERR. Changed in release 1.1: in release 1.0 every QSTATUS write
+  cleared the flag.
+- ``rst_n``.
+- The end of BIST.
+
+An overrunning doorbell at the same edge as a clearing write wins, and the flag stays set.
+
+Software clears the flag by reading QSTATUS and writing back the doorbell index that it read. If another
+overrunning doorbell lands between that read and the write, the index has moved, the write has no effect and the
+flag stays set, so the queue is never served again unseen. A doorbell that repeats the index that software read
+does not move it, and the write then clears the flag. Once the flag is clear, the queue is eligible again in the
+next cycle if the other conditions hold, and it can be granted from the third core edge after the clear, which
+may come before the write completes on APB.
+
+One grant can follow the doorbell's response, because eligibility is registered. The window is counted from the
+edge at which the response of an accepted overrunning doorbell is taken (``axi_bvalid`` and ``axi_bready`` high),
+called R here:
+
+- The flag is set at R or before, so a QSTATUS read started after the response shows it.
+- At most one packet of the queue is granted after R, and only at R+1.
+- With ``dsp_ready`` high, a packet reaches the port 3 cycles after its grant, so at most one packet of the queue
+  appears on the port after R, at R+4 at the latest.
+
+The window follows from the pipeline. The front end decides a doorbell beat at an edge D, at the start of a store
+write cycle. Its response enters the response queue at D+1, so R is D+2 at the earliest, and the doorbell reaches
+the queue state at D+2, where it sets the flag. Grants fall only at the edges that end a write cycle (D+1, D+3 and
+so on), and a grant at G uses the eligible bits registered at G-2. The bits registered at D+1 were computed
+without the flag, so a grant at D+3 is still possible, and from D+5 on the queue is not granted. A grant clears
+the queue's eligible bit until the refill two cycles later, so the queue is never granted at both D+1 and D+3.
 
 Dispatch
 --------
@@ -231,6 +283,9 @@ the value read after ``rst_n``.
    :header-rows: 1
    :widths: 11 11 10 7 10 51
 
+Changed in release 1.1: a QSTATUS write clears the overrun flag only when its ``[7:0]`` equals the queue's
+doorbell index (section Overrun). In release 1.0 every QSTATUS write cleared it.
+
 STATUS ``[1]`` is set from the end of the BIST_CTRL write that starts a run until that run's results stand in
 BIST_FAIL and BIST_CYCLES. BIST_FAIL, BIST_CYCLES and STATUS ``[3]`` read 0 until a run has ended after the core's
 last reset, and then give the results of the last run that ended. While STATUS ``[1]`` is set their value is not
@@ -265,6 +320,29 @@ Requests that meet
      - both written, in the order in which their addresses were accepted
    * - a doorbell and a grant of one queue in one cycle
      - both apply, and the overrun check uses the read index from before the grant
+   * - an overrunning doorbell and a grant or refill of the queue in one cycle (changed in release 1.1)
+     - the grant stands and its packet is dispatched. A refill that takes effect after the flag is set leaves the
+       queue not eligible, and one that takes effect before may lead to one more grant. Either way the window of
+       section Overrun holds: at most one grant after the response, at the next edge.
+   * - a clearing QSTATUS write and an overrunning doorbell of the queue at one edge (changed in release 1.1)
+     - the doorbell wins. The flag stays set and QSTATUS ``[7:0]`` shows the new index, which the next clear must
+       carry.
+   * - a clearing QSTATUS write and a doorbell that does not overrun at one edge (changed in release 1.1)
+     - the write is compared with the doorbell index held before that edge, and the doorbell then records its
+       index
+   * - a QSTATUS write with a stale index (changed in release 1.1)
+     - no effect on the flag, and the write completes without PSLVERR. Software reads QSTATUS again and clears
+       with the index that it shows. In release 1.0 the write cleared the flag.
+   * - a clearing QSTATUS write while the queue waits for credit (changed in release 1.1)
+     - the flag is cleared, and the queue becomes eligible when completions or a quota write bring its credit up
+       to the head count, as for a queue that never overran
+   * - a DESC_CTRL write that sets the enable while the flag is set (changed in release 1.1)
+     - the enable is stored, and the queue stays not eligible (QSTATUS ``[25]`` reads 0) until the flag is
+       cleared. No descriptor write clears the flag.
+   * - every eligible queue overruns (changed in release 1.1)
+     - no packet is granted after each queue's window, and the dispatch port runs empty. Completions still return
+       credit, and pushes and doorbells are still taken, so a full ring refuses further slot writes with SLVERR.
+       Grants resume at the first clear. BIST cannot start while a stopped queue holds a valid slot.
    * - a completion and a grant of one queue in one cycle
      - both apply, and the credit changes by the returned count less the granted count
    * - a completion and a quota write of one queue

@@ -19,6 +19,7 @@ HANDOFF_NETLIST = $(HANDOFF_OUT)/netlist/hqs.v
 HANDOFF_SPEF = $(HANDOFF_OUT)/spef/hqs_%s.spef
 HANDOFF_PIN_ORDER = $(HANDOFF_OUT)/pins/hqs_pin_order.csv
 HANDOFF_REGISTERS = $(HANDOFF_OUT)/registers/hqs_registers.csv
+HANDOFF_REGISTERS_IN ?= doc/registers.csv
 
 # Kit views that the integrator reads with ours
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -61,7 +62,7 @@ handoff-physical:
 		$(HANDOFF_OUT)/registers $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_OUT)/gds $(HANDOFF_OUT)/lef $(HANDOFF_OUT)/netlist $(HANDOFF_OUT)/spef $(HANDOFF_OUT)/pins \
 		$(HANDOFF_OUT)/registers
-	$(call handoff_step,$(HANDOFF_LOGS)/registers.log,cp doc/registers.csv $(HANDOFF_REGISTERS))
+	$(call handoff_step,$(HANDOFF_LOGS)/registers.log,cp $(HANDOFF_REGISTERS_IN) $(HANDOFF_REGISTERS))
 	$(call handoff_step,$(HANDOFF_LOGS)/gds.log,cp $(HANDOFF_GDS_IN) $(HANDOFF_GDS))
 	$(call handoff_step,$(HANDOFF_LOGS)/netlist.log,{ echo "$(HANDOFF_NETLIST_NOTE)"; cat $(HANDOFF_NETLIST_IN); } > $(HANDOFF_NETLIST))
 	$(call handoff_step,$(HANDOFF_LOGS)/spef.log,$(foreach corner,$(HANDOFF_SPEF_CORNERS), \

@@ -8,44 +8,11 @@ macros are reached over APB. The block is one flat ASAP7 level at 850 MHz with `
 
 ![routed layout](runs/hqs_routed.png)
 
-**Status: signed off. Release 1.0 is commit 7b405c7**: `make release` on run rel-5's layout at that commit gave
-SIGNOFF PASS, 28 groups passed, the record group 18 of 18 against `runs/signoff.csv`. **One `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 898e1c5 (run rel-7, `runs/rel-7.rst`) took the frozen RTL
-to SIGNOFF PASS by itself in 4 h 17 min 54 s** at the 12 threads that the Makefile pins: synthesis, floorplan,
-placement, the tree, global and detailed route, filler, the swap round, the final report and the GDS (3 h 48 min),
-then the sign-off run (27 groups passed in all three modes at SS, TT and FF) with the netlist simulations, the
-layout report, the read routes and the hand-off views beside it. Nothing was started by hand. It wrote
-`runs/signoff.csv` as committed, line for line, and rebuilt rel-5's layout exactly (the same final DEF and
-netlist). The die is 311.04 x 155.52 um, 48,372.9 um2 against the locked goal of at most 48,373. Setup has
-16.2 ps of margin, hold 8.2 ps at FF, slew 21.3 ps, the port-register skew 11.7 ps, the clock-pin slew 13.6 ps,
-IR drop 0.24 points. The own checks on the routed netlist pass, and the hand-off views (GDS, abstract LEF, late
-and early Liberty views, netlist, SPEF, stand-alone SDC per mode and corner, pin order and register map) were
-built beside the sign-off run and read back (Liberty views within 1.53 ps of the flat block at 262 compared
-slacks, per-corner SDCs within 0.01 ps at 324); `doc/integration.rst` describes them.
-
-The way there: rel-5 (commit acda940 with the swap round's hold step of 2bd34dc pulled in before the swap round)
-built the same layout in 5 h 04 min and failed only on two stale pending rows; rel-6 (a8fca25) was stopped in
-detailed route on a projection that rel-7 showed wrong (`runs/rel-6.rst`, `runs/rel-7.rst`). Between them the
-release chain stopped writing the ORFS metrics reports and the final report's drop analysis, which the sign-off
-run repeats, and runs its own checks beside the sign-off run on the final report's extraction, checked against
-the sign-off run's (`flow/same_spef.py`): the tail from the router's database took 37 min 10 s in rel-7 against
-72 min 36 s in rel-5.
-
-**Open:**
-- The 5 h held with 42 min to spare on the day of rel-7, but this machine's speed varies by stage and hour
-  (synthesis ran 58% and 54% slower than in rel-5 in rel-6 and rel-7, detailed route 6% faster in rel-7). Detailed
-  route is about 2 h 30 min to 2 h 40 min of the chain, and shortening it moves the layout.
-- The tree stage's hold repair takes 7 to 8.5 min to insert 11 buffers (RSZ-0064); not changed, since it moves
-  cells.
-- The 2,226 M1 and M2 spacing markers that the router found when it read route-3's wires back (run eco-2) are
-  unexplained. No stage of the release chain reads routed wires back into the router now: the swap round changes
-  cell flavors only.
-- `make -n signoff` runs the sign-off run, since its recipe calls make (said in the Makefile).
-
-**RTL freeze** is declared at commit 72855b3: a later RTL change needs a reason from a report, a review or a
-failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 311.04 x 155.52 um die, 2:1 at
-56% utilization counting halos (plan, section Status); it is the flow's default, and `make flow-check` holds the
-die and core to it.
+**Status.** Release 1.0 is commit 7b405c7 and is signed off: `make release` on run rel-5's layout gave SIGNOFF
+PASS with the record group 18 of 18. Its release check, `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of commit 75962de, rebuilt the same layout and gave SIGNOFF PASS with 29 groups and every own check
+passing in 4 h 12 min 11 s. Release 1.1, in progress, is an ECO of release 1.0's routed database that stops a
+queue whose doorbell overran, built from a clean checkout by its own make target.
 
 ## Targets
 
@@ -75,9 +42,26 @@ die and core to it.
 | DRC, LVS, antennas, routing | clean | pass: 0 router violations, no judged DRC marker (47,412 markers in rules that stock blocks break too are not judged by sign-off), no LVS short or open (no device extraction: the kit has no LVS deck); antennas: the kit has no rules, and the router's check found none | rel-7, 898e1c5, sign-off run | met |
 | detailed route time | within the 5 h chain | 2 h 31 min 51 s (the router 2 h 29 min 32 s) at 12 threads, 33.2 GB peak (rel-5: 2 h 41 min) | rel-7, 898e1c5, `make signoff` | within the chain |
 | whole chain from a clean checkout | 5 h | 4 h 17 min 54 s: the GDS at 3 h 48 min, the sign-off run to 4 h 16 min with the netlist simulations, the layout report, the read routes and the hand-off views beside it, then the SPEF comparison; nothing else on the machine (rel-5: 5 h 04 min) | rel-7, 898e1c5, `make signoff SIGNOFF_ARGS=--record` | met, 42 min of margin |
+| release check from a clean checkout | 5 h | 4 h 12 min 11 s, SIGNOFF PASS with 29 groups (lock, goals 4 of 4, record 18 of 18) and every own check passing; nothing else on the machine | release check of 75962de, `make signoff SIGNOFF_ARGS=--release` | met, 47 min of margin |
 | CI from a clean clone | 20 min | 15 min 28 s at 8 threads with an empty HOME (lock, design, bench, coverage, mutants, the quick placement, `--early`, floorplan and scan check, four-state check, scan-enable grouping test) | 1559ffb, `bash .ci/run` | met |
 
-Runs and their records are in `runs/`.
+Runs and their records are in `runs/`, and the history of the releases in `runs/history.rst`.
+
+**Open:**
+- The 5 h held with 42 min to spare on the day of rel-7, but this machine's speed varies by stage and hour
+  (synthesis ran 58% and 54% slower than in rel-5 in rel-6 and rel-7, detailed route 6% faster in rel-7). Detailed
+  route is about 2 h 30 min to 2 h 40 min of the chain, and shortening it moves the layout.
+- The tree stage's hold repair takes 7 to 8.5 min to insert 11 buffers (RSZ-0064); not changed, since it moves
+  cells.
+- The 2,226 M1 and M2 spacing markers that the router found when it read route-3's wires back (run eco-2) are
+  unexplained. No stage of the release chain reads routed wires back into the router now: the swap round changes
+  cell flavors only.
+- `make -n signoff` runs the sign-off run, since its recipe calls make (said in the Makefile).
+
+**RTL freeze** is declared at commit 72855b3: a later RTL change needs a reason from a report, a review or a
+failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 311.04 x 155.52 um die, 2:1 at
+56% utilization counting halos (plan, section Status); it is the flow's default, and `make flow-check` holds the
+die and core to it.
 
 ## Use
 
