@@ -102,8 +102,9 @@ set added {}
 set changed [dict create]
 proc mark {net} { dict set ::changed [$net getName] $net }
 
+# A gate takes its output net's name with u_ in front, since a Verilog module may not use one name twice.
 proc add_gate {master name location} {
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] [string map {eco1_ eco1_u_} $name]]
     if {$inst eq "NULL"} { error "eco1: cannot create $name" }
     lappend ::added [list $inst $location]
     return $inst
@@ -292,6 +293,11 @@ foreach inst $new_insts {
     puts [format "eco1: %s %s at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
+
+# PIN ACCESS
+# Computed here for every cell, before the routed nets are held as fixed shapes for the route, so that no held wire
+# hides an access point of a pin.
+pin_access
 
 # CHANGED NETS
 # Every net that gained or lost a pin loses its wires and guides, and is routed again.

@@ -7,7 +7,7 @@ set units [expr {double([$block getDbUnitsPerMicron])}]
 set xs {}
 set ys {}
 foreach inst [$block getInsts] {
-    if {![string match eco1_* [$inst getName]]} continue
+    if {![string match eco1_u_* [$inst getName]]} continue
     set bbox [$inst getBBox]
     lappend xs [$bbox xMin] [$bbox xMax]
     lappend ys [$bbox yMin] [$bbox yMax]
@@ -17,7 +17,7 @@ if {![llength $xs]} {
 }
 set area [list [expr {[tcl::mathfunc::min {*}$xs] / $units - 5.0}] [expr {[tcl::mathfunc::min {*}$ys] / $units - 5.0}] \
                [expr {[tcl::mathfunc::max {*}$xs] / $units + 5.0}] [expr {[tcl::mathfunc::max {*}$ys] / $units + 5.0}]]
-select -type Inst -name eco1_* -highlight 0
+select -type Inst -name eco1_u_* -highlight 0
 set listing [open $::env(HQS_IMAGE_NETS)]
 foreach name [split [string trim [read $listing]] "\n"] {
     select -type Net -name $name -highlight 1

@@ -4,11 +4,13 @@ hold: each regular net that has wiring becomes a special net with one special wi
 for shape (segments with their extensions and widths, vias, patches), so that the detailed router treats it as a
 fixed obstruction and routes only the nets without wiring. Their own wiring stays in place. Their global-route
 guides are removed, since the router takes the guides of a special net for unconnected ones.
-With --freed, a net with a shape on M1 or M2 within 0.04 um of a pin of a net without wiring (a changed net) is not
-held but loses its wiring too, so that the router can reach every pin of the changed nets.
-release: the added special wires are destroyed and the nets are regular again.
+With --freed, a net with a shape on M1 or M2 within 0.04 um of a pin of a net without wiring (a changed net), of the
+instances that --pins-of names, is not held but loses its wiring too, so that the router can reach those pins.
+Their wires wait detached meanwhile, since the router deletes every net's wiring when it writes its result.
+release: the added special wires are destroyed, the nets are regular again and take their own wires back.
 """
 import argparse
+import fnmatch
 import sys
 
 import odb
@@ -19,6 +21,7 @@ parser.add_argument("--odb", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--nets", required=True, help="list of held nets, written by hold and read by release")
 parser.add_argument("--freed", help="list of the nets that lose their wiring next to the pins of unrouted nets")
+parser.add_argument("--pins-of", default="*", help="only the pins of these instances (a glob) count for --freed")
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -182,6 +185,13 @@ def hold(net):
     return shapes
 
 
+def detach(net):
+    """The router deletes the wiring of every net when it writes its result, so the held wire waits detached."""
+    wire = net.getWire()
+    wire.detach()
+    return wire.getId()
+
+
 def unrouted_pins():
     """Pin boxes of the regular nets without wiring that join two pins or more, widened by 0.04 um, in 2 um bins."""
     margin = block.getDbUnitsPerMicron() * 4 // 100
@@ -191,6 +201,8 @@ def unrouted_pins():
         if net.isSpecial() or net.getWire() is not None or len(net.getITerms()) + len(net.getBTerms()) < 2:
             continue
         for iterm in net.getITerms():
+            if not fnmatch.fnmatchcase(iterm.getInst().getName(), args.pins_of):
+                continue
             box = iterm.getBBox()
             widened = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
             for column in range(widened[0] // size, widened[2] // size + 1):
@@ -234,7 +246,7 @@ if args.mode == "hold":
             freed.append(net.getName())
             continue
         total += shapes
-        held.append(net.getName())
+        held.append(f"{net.getName()} {detach(net)}")
     if args.freed:
         with open(args.freed, "w") as listing:
             listing.write("".join(name + "\n" for name in freed))
@@ -243,14 +255,18 @@ if args.mode == "hold":
         listing.write("\n".join(held) + "\n")
     print(f"eco-hold: {len(held)} nets held as {total} fixed shapes")
 else:
-    names = open(args.nets).read().split()
-    for name in names:
+    entries = [line.split() for line in open(args.nets) if line.strip()]
+    for name, wire_id in entries:
         net = block.findNet(name)
         if net is None:
             sys.exit(f"eco-hold: held net {name} is missing")
+        wire = odb.dbWire.getWire(block, int(wire_id))
+        if wire is None or wire.getNet() is not None or net.getWire() is not None:
+            sys.exit(f"eco-hold: the held wire of {name} is not waiting detached")
         for swire in list(net.getSWires()):
             odb.dbSWire.destroy(swire)
         net.clearSpecial()
-    print(f"eco-hold: {len(names)} nets released")
+        wire.attach(net)
+    print(f"eco-hold: {len(entries)} nets released with their own wiring")
 
 odb.write_db(db, args.out)

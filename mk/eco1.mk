@@ -6,7 +6,7 @@ ECO1 = build/eco1
 ECO1_SRC = $(ECO1)/src
 ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco1-sources eco1-synth eco1-layout eco1-signoff eco1-image
+.PHONY: eco1-sources eco1-function-check eco1-synth eco1-layout eco1-signoff eco1-xprop eco1-image
 
 eco1-sources:
 	rm -rf $(ECO1_SRC)
@@ -18,6 +18,10 @@ eco1-sources:
 	rm -f $(ECO1_SRC)/tests/cases/*.hex
 	python3 $(ECO1_SRC)/model/hqs_ref.py $(ECO1_SRC)/tests/cases
 
+# Release 1.1's lock, design and bench, for CI; coverage and mutants run in its sign-off run
+eco1-function-check: eco1-sources
+	signoff run signoff/hqs_eco1.toml --only lock,design,bench -j $(THREADS) --out build/signoff-ci/eco1
+
 # REFERENCE NETLIST
 # The patched RTL through the release's own synthesis settings, for the equivalence check of the ECO's netlist.
 ECO1_SYNTH = $(ECO1)/synth
@@ -26,7 +30,7 @@ eco1-synth: eco1-sources
 	$(MAKE) --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 		WORK_HOME=$(ECO1_SYNTH) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" SKIP_REPORT_METRICS=1 \
 		VERILOG_FILES="$$(python3 flow/design_files.py --root $(ROOT) --design eco/design.json)" \
-		$(ROOT)/$(ECO1_SYNTH)/results/asap7/hqs/base/1_2_yosys.v
+		$(ECO1_SYNTH)/results/asap7/hqs/base/1_2_yosys.v
 
 # LAYOUT
 # On release 1.0's final database (make layout), in a work folder of its own: the change's gates added and placed
@@ -61,7 +65,7 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_DIGEST)
 		HQS_ECO1_SPEF=$(ROOT)/$(FLOW_RESULTS)/6_final.spef RUN_SCRIPT=$(ROOT)/flow/eco1_edit.tcl \
 		RUN_LOG_NAME_STEM=eco1_1_edit run
 	$(ECO1_HOLD) hold --odb $(ECO1_RESULTS)/eco1_placed.odb --out $(ECO1_RESULTS)/eco1_held.odb \
-		--nets $(ECO1_RESULTS)/eco1_held_nets.txt --freed $(ECO1_RESULTS)/eco1_freed_nets.txt \
+		--nets $(ECO1_RESULTS)/eco1_held_nets.txt --freed $(ECO1_RESULTS)/eco1_freed_nets.txt --pins-of 'eco1_u_*' \
 		| tee $(ECO1_LOGS)/eco1_2_hold.log
 	$(ECO1_FLOW_MAKE) HQS_ECO1_INPUT=eco1_held.odb HQS_ECO1_SDC=eco1_start.sdc HQS_ECO1_OUTPUT=eco1_routed_held.odb \
 		RUN_SCRIPT=$(ROOT)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=eco1_3_route run

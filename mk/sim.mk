@@ -19,7 +19,8 @@ $(SIM_DIR)/hqs_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) design.json
 	  -o ../hqs_tb $(filter %_fault_pkg.sv,$(SIM_BENCH)) $(SIM_MODELS) $(SIM_RTL) \
 	  $(filter-out %_fault_pkg.sv,$(SIM_BENCH)) > $(SIM_DIR)/build.log 2>&1 || (tail -40 $(SIM_DIR)/build.log; exit 1)
 
-# Every run must end with BENCH PASS; a crash, a time-out or any other last line fails it.
+# Every run must end with BENCH PASS; a crash, a time-out or any other last line fails it. Verilator's own run
+# report (lines that start with '- ') follows the bench's last line and is left out.
 sim: $(SIM_DIR)/hqs_tb $(SIM_CASES)
 	@python3 -c "import json; [print(p) for p in json.load(open('design.json'))['bench']['plusargs']]" \
 	  > $(SIM_DIR)/runs.txt
@@ -29,7 +30,7 @@ sim: $(SIM_DIR)/hqs_tb $(SIM_CASES)
 	  t0=$$(date +%s.%N); \
 	  timeout 120 $(SIM_DIR)/hqs_tb $$args +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/$$name.log 2>&1; \
 	  t1=$$(date +%s.%N); \
-	  last=$$(tail -n 1 $(SIM_DIR)/$$name.log); \
+	  last=$$(grep -v '^- ' $(SIM_DIR)/$$name.log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(SIM_DIR)/$$name.log; then verdict=pass; \
 	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  printf '%-26s %-5s %6.2f s  %s\n' "$$name" $$verdict $$(echo "$$t1 - $$t0" | bc) \

@@ -1,4 +1,4 @@
-include = ["signoff/hqs.limits.toml", "signoff/hqs.power.toml"]
+include = ["signoff/hqs.limits.toml", "signoff/hqs.power.toml", "signoff/hqs_eco1.faults.toml"]
 name = "hqs-eco1"
 design = "eco/design.json"
 
