@@ -220,8 +220,10 @@ An overrunning doorbell at the same edge as a clearing write wins, and the flag 
 
 Software clears the flag by reading QSTATUS and writing back the doorbell index that it read. If another
 overrunning doorbell lands between that read and the write, the index has moved, the write has no effect and the
-flag stays set, so the queue is never served again unseen. A doorbell that repeats the index that software read
-does not move it, and the write then clears the flag. Once the flag is clear, the queue is eligible again in the
+flag stays set, so the queue is never served again unseen. A doorbell that moves the index without overrunning
+defeats the write in the same way, so software reads QSTATUS again after the write and repeats the two steps while
+the flag is set. A doorbell that repeats the index that software read does not move it, and the write then clears
+the flag. Once the flag is clear, the queue is eligible again in the
 next cycle if the other conditions hold, and it can be granted from the third core edge after the clear, which
 may come before the write completes on APB.
 

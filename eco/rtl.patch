@@ -87,3 +87,14 @@ diff -ruN a/rtl/hqs_queue_state.sv b/rtl/hqs_queue_state.sv
    always_comb begin
      status_word = '0;
      for (int q = 0; q < NQ; q++) begin
+@@ -499,4 +509,10 @@
+   assign qs_status = {5'b0, status_q};
+   assign qs_credit = {{(32-CREDIT_W){credit_q[CREDIT_W-1]}}, credit_q};
+ 
++  // QSTATUS CLEAR TIMING
++  // The clear's queue and index are held from the cycle before the request, so the constraints give their paths
++  // to the overrun flags two cycles.
++  clear_inputs_stable : assert property (@(posedge clk) disable iff (rst)
++    qs_clear_overrun |-> $stable(qs_queue) && $stable(qs_clear_index));
++
+ endmodule

@@ -15,6 +15,10 @@ if {$step eq "measure"} {
     # The parasitics are read again after the SDC, since a reduced net does not see a later set_load.
     set ::clock_tree_built 1
     source constraints/hqs_$mode.sdc
+    # A later release's own exceptions (HANDOFF_EXTRA_SDC), after the mode's
+    foreach extra [expr {[info exists ::env(HANDOFF_EXTRA_SDC)] ? $::env(HANDOFF_EXTRA_SDC) : ""}] {
+        source $extra
+    }
     foreach clock [all_clocks] {
         if {![$clock is_virtual]} {
             set_propagated_clock $clock

@@ -6,7 +6,7 @@ ECO1 = build/eco1
 ECO1_SRC = $(ECO1)/src
 ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco1-sources eco1-function-check eco1-synth eco1-layout eco1-signoff eco1-xprop eco1-image
+.PHONY: eco1-sources eco1-function-check eco1-synth eco1-layout eco1-signoff eco1-xprop eco1-image eco1-handoff-compare
 
 eco1-sources:
 	rm -rf $(ECO1_SRC)
@@ -91,7 +91,8 @@ ECO1_POST_VARS = ODB=$(ECO1_RESULTS)/6_final.odb SPEF_DIR=$(ECO1_SPEF_DIR) LAYOU
 	LAYOUT_JOBS=1 HANDOFF_ODB=$(ECO1_RESULTS)/6_final.odb HANDOFF_DEF=$(ECO1_RESULTS)/6_final.def \
 	HANDOFF_GDS_IN=$(ECO1_RESULTS)/6_final.gds HANDOFF_NETLIST_IN=$(ECO1_RESULTS)/6_final.v \
 	HANDOFF_SPEF_DIR=$(ECO1_SPEF_DIR) HANDOFF_OUT=$(ECO1)/handoff HANDOFF_JOBS=$(POST_JOBS) \
-	HANDOFF_REGISTERS_IN=$(ECO1_SRC)/doc/registers.csv
+	HANDOFF_REGISTERS_IN=$(ECO1_SRC)/doc/registers.csv HANDOFF_EXTRA_SDC=constraints/hqs_eco1.sdc \
+	LAYOUT_EXTRA_SDC=constraints/hqs_eco1.sdc
 eco1-signoff: eco1-layout eco1-synth
 	mkdir -p $(ECO1_NETSIM) $(ECO1_POST) $(ECO1_SPEF_DIR)
 	for corner in SS TT FF; do ln -sfn $(ROOT)/$(ECO1_RESULTS)/6_final.spef $(ECO1_SPEF_DIR)/$$corner.spef; done
@@ -117,3 +118,9 @@ eco1-xprop:
 eco1-image:
 	QT_QPA_PLATFORM=offscreen HQS_IMAGE_ODB=$(ECO1_RESULTS)/6_final.odb HQS_IMAGE=$(ROOT)/$(ECO1)/hqs_eco1.png \
 		HQS_IMAGE_NETS=$(ECO1_RESULTS)/eco1_changed_nets.txt openroad -no_init -exit flow/eco1_image.tcl
+
+# Release 1.1's hand-off views against release 1.0's (make handoff, or make signoff): LEF and pin order byte for
+# byte, and each Liberty arc that moved by 0.5 ps or more
+ECO1_HANDOFF_OLD ?= build/handoff
+eco1-handoff-compare:
+	$(FLOW_PYTHON) flow/handoff_compare.py $(ECO1_HANDOFF_OLD) $(ECO1)/handoff | tee $(ECO1)/handoff_compare.txt

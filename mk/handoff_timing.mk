@@ -28,7 +28,10 @@ HANDOFF_TIMEOUT ?= 1800
 # beside the sign-off run with POST_JOBS sessions.
 HANDOFF_JOBS ?= 10
 HANDOFF_TOOL = timeout $(HANDOFF_TIMEOUT) openroad -no_init -no_splash -threads 1 -exit
-HANDOFF_ENV = HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MACROS="$(FLOW_MACROS)"
+# A later release's own exceptions, read after each mode's SDC
+HANDOFF_EXTRA_SDC ?=
+HANDOFF_ENV = HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MACROS="$(FLOW_MACROS)" \
+	HANDOFF_EXTRA_SDC="$(HANDOFF_EXTRA_SDC)"
 
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))

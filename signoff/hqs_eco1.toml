@@ -34,15 +34,15 @@ max = 320
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/hqs_func.sdc"]
+sdc = ["constraints/hqs_func.sdc", "constraints/hqs_eco1.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/hqs_bist.sdc"]
+sdc = ["constraints/hqs_bist.sdc", "constraints/hqs_eco1.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/hqs_shift.sdc"]
+sdc = ["constraints/hqs_shift.sdc", "constraints/hqs_eco1.sdc"]
 
 # MACROS
 [[macro]]
