@@ -7,14 +7,16 @@ read_spef -corner slow $::env(HQS_ECO1_SPEF)
 read_spef -corner fast $::env(HQS_ECO1_SPEF)
 set block [ord::get_db_block]
 
-# Gates of the change. XNOR2 and XOR2 are taken in LVT, since the RVT views of the fast corner lack arcs that the
-# slow corner has (STA-1111).
+# Gates of the change. The enable gating has at least 486 ps of setup slack (read below), so it takes RVT. The
+# clear compare lies on a single-cycle path from the doorbell index registers through the QSTATUS multiplexer to
+# the overrun flags, which missed by 17 ps at SS in RVT and LVT x1 gates (run eco1-2), so it takes SLVT in larger
+# drives. The RVT XNOR2 would also lack fast-corner arcs (STA-1111).
 set inverter_cell INVx1_ASAP7_75t_R
 set or2_cell OR2x2_ASAP7_75t_R
 set and2_cell AND2x2_ASAP7_75t_R
-set xnor_cell XNOR2x1_ASAP7_75t_L
-set or4_cell OR4x1_ASAP7_75t_R
-set or3_cell OR3x1_ASAP7_75t_R
+set xnor_cell XNOR2x2_ASAP7_75t_SL
+set or4_cell OR4x2_ASAP7_75t_SL
+set or3_cell OR3x4_ASAP7_75t_SL
 
 # REGISTERS BY RTL NAME
 # The database escapes the brackets of bus bits in names, which the RTL names here leave out.

@@ -114,10 +114,11 @@ eco1-signoff: eco1-layout eco1-synth
 eco1-xprop:
 	tests/xprop/run.sh $(ECO1_SYNTH)/results/asap7/hqs/base/1_2_yosys.v $(ECO1)/xprop/run
 
-# The changed region, with the ECO's gates and rerouted nets highlighted
+# The changed region: the ECO's gates, the macros and the rerouted nets alone
 eco1-image:
 	QT_QPA_PLATFORM=offscreen HQS_IMAGE_ODB=$(ECO1_RESULTS)/6_final.odb HQS_IMAGE=$(ROOT)/$(ECO1)/hqs_eco1.png \
-		HQS_IMAGE_NETS=$(ECO1_RESULTS)/eco1_changed_nets.txt openroad -no_init -exit flow/eco1_image.tcl
+		HQS_IMAGE_NETS="$(ECO1_RESULTS)/eco1_changed_nets.txt $(ECO1_RESULTS)/eco1_freed_nets.txt" \
+		openroad -no_init -exit flow/eco1_image.tcl
 
 # Release 1.1's hand-off views against release 1.0's (make handoff, or make signoff): LEF and pin order byte for
 # byte, and each Liberty arc that moved by 0.5 ps or more
