@@ -248,22 +248,26 @@ or flow run that covers each finding and its result.
        the ordinary check alone lets a queue that is alone in its level, or one of two alternating, be granted
        every fourth cycle after its overrun for as long as its producer pushes.
      - high
-     - The overrun flag stops both branches: the enable that the refill takes from the granted queue is the
-       queue's enable with its flag clear.
-     - bench run overrun (one queue alone at its level with a full ring and a producer that keeps pushing, two
-       queues alternating in one level); the mutant with the term missing from the refill branch
-     - not run yet
+     - The overrun flag stops both branches: the enable that the ordinary check and the granted-queue multiplexer
+       of the refill take is the queue's enable with its flag clear.
+     - bench run ``latency`` (one queue alone at its level with a full ring and a producer that keeps pushing, two
+       queues alternating in one level, 8 timed rounds each); the fault with the term missing from the refill
+       branch
+     - pass on RTL and on the ECO's netlist; the fault fails runs ``resets`` and ``latency`` (queue 1 left 2
+       packets with its overrun set)
    * - E2
      - The refill branch is the worst setup path (+16.2 ps at SS, through the refill select and the final
        AOI21). One more gate in series costs 17 to 31 ps, and a wider final gate or a re-synthesised copy of the
        cone misses timing or moves start cells.
      - high
-     - The stop term enters on the early side of ``eligible[q]``, for example its synchronous clear, and the
-       refill data input stays as it is. Its slack is read on release 1.0's database before the change. A start
-       cell that is replaced is listed under the frozen table's exceptions with its reason.
-     - eco1 sign-off run (setup in ``func`` and ``bist`` at SS, the frozen placement and clock tree, no cell
-       moved)
-     - not run yet
+     - The stop term enters on the early side: at the enable register's inputs to the eligible cones (the
+       granted-queue multiplexer and the ordinary check), whose setup slack on release 1.0's database was at least
+       486.5 ps, and the refill data input stays as it is. No start cell is replaced or moved, so the frozen
+       table lists no exception.
+     - ECO sign-off runs eco1-2 and eco1-3 (setup in ``func`` and ``bist`` at SS, the frozen placement and clock
+       tree, cells moved)
+     - see runs eco1-2 and eco1-3: the worst path stays the refill branch into ``eligible[42]``, no start cell
+       moved
    * - E3
      - The flag is set two cycles after the doorbell is decided, when the arbiter has already sampled the queue's
        eligible bit, so one grant can follow the doorbell's response. Without a stated window the model and the
@@ -272,17 +276,19 @@ or flow run that covers each finding and its result.
      - The Interface specification (section Overrun) states the window from the edge R that takes the response:
        the flag is set at R or before, at most one packet is granted after R and only at R+1, and with
        ``dsp_ready`` high at most one packet of the queue reaches the port after R, at R+4 at the latest.
-     - bench run overrun (packets dispatched after the response, counted per queue); reference model
-     - not run yet
+     - bench run ``latency`` (grants after the response counted per queue in every timed round); reference model
+     - pass: at most one grant after the response in 16 rounds (10 with one, 6 with none), the latest
+       ``dsp_valid`` 4 cycles after it (figure ``bench_overrun_window_cycles`` 4)
    * - E4
      - A clear by any QSTATUS write loses an overrun that lands between software's read and its write, and the
        queue is served again unseen.
      - medium
      - A QSTATUS write clears the flag only when its ``[7:0]`` equal the queue's doorbell index at that edge, and
        an overrunning doorbell at the same edge wins.
-     - bench run clear (a stale and a current index, a clear racing a doorbell); the mutants with a clear that
-       wins over the doorbell and with a clear without the index compare
-     - not run yet
+     - bench run ``apb`` (stale and current index on every queue, a clear racing a doorbell swept over every core
+       cycle of the write), runs ``latency`` and ``resets``; the faults with a clear that wins over the doorbell
+       and with a clear without the index compare
+     - pass; the two faults fail runs ``apb``, and ``latency`` and ``apb``
    * - E5
      - The reference model stops predicting the flag once the read index passes the doorbell index, and after
        every QSTATUS write, so no case with traffic around an overrun can be generated. A sign-off configuration
@@ -291,6 +297,7 @@ or flow run that covers each finding and its result.
      - The model predicts the flag exactly (set only by a doorbell, cleared by a matching QSTATUS write, ``rst_n``
        or the end of BIST), and the test cases are generated again from it. The ECO's own configuration names the
        patched copies of the RTL and testbench.
-     - release 1.1 bench runs on the patched copies; eco1 sign-off run (bench, gate simulation, coverage,
-       mutants, equivalence, RTL comparison)
-     - not run yet
+     - the model's own test (three checks added, each failing on a broken model); the generated case ``overrun``;
+       ECO sign-off run (bench, gate simulation, coverage, mutants, equivalence, RTL comparison on release 1.1)
+     - pass (run eco1-2: bench 16 of 16, gate simulation 24 of 24, coverage 99.24% lines and 99.05% branches,
+       mutants 30 of 30 and 20 of 20, equivalence and RTL comparison pass)
