@@ -311,9 +311,14 @@ the router a pass at a time: one incremental pass, then the router's own marker 
 round fails if a marker is left. ``make eco-split`` runs the flavor swaps and then such a round with the split
 step alone. In run eco-2 it buffered net ``_025547_`` and routed in 2 h 20 min at 12 threads: the incremental
 pass reported 2,226 markers over the whole block, nearly all M1 and M2 spacing on wires that the first route
-had left clean, and five marker passes cleared them. The router's own checker finds markers in route-3's
-routed database as soon as it is read back, before any edit (run pdn-1); whether that accounts for all of them
-is not known. The release chain has no ECO route.
+had left clean, and five marker passes cleared them. Run readback-1 found the cause on release 1.0's databases:
+648 clock nets carry the tree's non-default rule (double spacing on M1 to M5), the router writes their pin vias and
+patches under the default rule (TAPER in the DEF), and on reading them back it holds them to the rule and flags
+them against rails, cell obstructions and the nets' own pins. With the rules taken off for the read, three windows
+gave 0 markers where they had given 17 to 89. The markers that the router's checker finds in small boxes lie at its
+own tile edges, where it reads a via but not the wire beside it, and boxes under 3.5 um give none. Neither is a
+fault in the wires. Release 1.1's ECO route does not read the routed wires back into the router at all: it holds
+them as fixed shapes (run eco1). The release 1.0 chain has no ECO route.
 
 ``make eco-swap`` (``flow/eco_swap.tcl``) is a round that changes cells' threshold-voltage flavor alone. The kit's
 L, R and SL cells of one size share one layout, so no wire moves and no routing follows. It moves the first

@@ -125,3 +125,24 @@ eco1-image:
 ECO1_HANDOFF_OLD ?= build/handoff
 eco1-handoff-compare:
 	$(FLOW_PYTHON) flow/handoff_compare.py $(ECO1_HANDOFF_OLD) $(ECO1)/handoff | tee $(ECO1)/handoff_compare.txt
+
+# READ-BACK CHECK
+# The router's first pass and its checker on release 1.0's final database, in a window at the ECO's gates
+# (flow/readback_check.tcl, run readback-1), with the clock nets' non-default rules taken off for the read. The
+# selftest keeps the rules, then puts an obstruction across a wire, and each must fail. Four threads and about
+# 10 GB a run.
+READBACK_WINDOW = 52 40 76 64
+READBACK_RUN = HQS_READBACK_INPUT=$(FLOW_RESULTS)/6_final.odb HQS_READBACK_WINDOW="$(READBACK_WINDOW)" \
+	openroad -no_init -threads 4 -exit flow/readback_check.tcl
+.PHONY: readback-check readback-selftest
+readback-check:
+	HQS_READBACK_OUT=$(FLOW_WORK)/readback $(READBACK_RUN)
+
+readback-selftest:
+	mkdir -p $(FLOW_WORK)/readback-rules $(FLOW_WORK)/readback-short
+	! HQS_READBACK_OUT=$(FLOW_WORK)/readback-rules HQS_READBACK_DAMAGE=rules $(READBACK_RUN) \
+		> $(FLOW_WORK)/readback-rules/check.log 2>&1
+	grep -q 'FAIL: [0-9]* markers after the incremental pass' $(FLOW_WORK)/readback-rules/check.log
+	! HQS_READBACK_OUT=$(FLOW_WORK)/readback-short HQS_READBACK_DAMAGE=short $(READBACK_RUN) \
+		> $(FLOW_WORK)/readback-short/check.log 2>&1
+	grep -q "markers from the router's checker" $(FLOW_WORK)/readback-short/check.log

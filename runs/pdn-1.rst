@@ -134,3 +134,6 @@ The check over the whole block was stopped: two copies took 21 and 23 GB each, a
 kernel's out-of-memory killer. Whether the read-back accounts for all 2,226 markers, and why the router's final
 count and its checker disagree on its own wires, is not known. The release chain has no ECO route: its only
 post-route ECO is the flavor-swap round, which moves no wire.
+
+Run readback-1 later found both causes: the clock nets' non-default rule applied to their tapered pin vias on
+read-back, and the checker's own tile edges in small boxes.
