@@ -53,9 +53,9 @@ Runs and their records are in `runs/`, and the history of the releases in `runs/
   route is about 2 h 30 min to 2 h 40 min of the chain, and shortening it moves the layout.
 - The tree stage's hold repair takes 7 to 8.5 min to insert 11 buffers (RSZ-0064); not changed, since it moves
   cells.
-- The 2,226 M1 and M2 spacing markers that the router found when it read route-3's wires back (run eco-2) are
-  unexplained. No stage of the release chain reads routed wires back into the router now: the swap round changes
-  cell flavors only.
+- The read-back markers of run eco-2 are explained (run readback-1: the clock nets' non-default rule on their
+  tapered pin vias, and the checker's tile edges), but only three windows of the block were read; the whole block
+  needs 21 to 34 GB in the router.
 - `make -n signoff` runs the sign-off run, since its recipe calls make (said in the Makefile).
 
 **RTL freeze** is declared at commit 72855b3: a later RTL change needs a reason from a report, a review or a
@@ -66,12 +66,12 @@ die and core to it.
 ## Use
 
 Tools needed: the `signoff` command, OpenROAD-flow-scripts (`FLOW_HOME`) with the ASAP7 platform, Yosys with
-`read_slang`, Verilator, Icarus Verilog, rumur (`make model` only), Python 3 and Tcl (`tclsh`, installed by
-`.ci/run` from Debian's `tcl8.6` where missing).
+`read_slang`, Verilator, Icarus Verilog, rumur (`make model` only), Python 3, Tcl (`tclsh`) and `patch` (both
+installed by `.ci/run` from Debian where missing).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants, beside the flow through a quick global placement (no timing or routability modes, in `build/ci`), `signoff run --early` on it, the floorplan and scan check and the four-state check, then the scan-enable grouping test |
+| `make ci` | the test command: lock, design, bench, coverage and mutants, beside the flow through a quick global placement (no timing or routability modes, in `build/ci`), `signoff run --early` on it, the floorplan and scan check and the four-state check, then the scan-enable grouping test and release 1.1's lock, design and bench |
 | `make se-groups-test`, `se-groups-selftest` | the scan-enable leaf grouping of `flow/scan_stitch.tcl` on made-up flops (every flop in one group, none over the limit, bands along the longer side, the same groups in any input order); the selftest doubles the procedure's limit, and halves across the shorter side, and each must fail |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, each restarting from the stage that changed, on the frozen outline and on the 12 threads that the Makefile pins (`THREADS`) |
 | `make layout` | the release layout: the flow through detailed route and filler, the flavor-swap round on the routed database (no cell moves, no wire; run again when the content of its inputs or margins changes), then filler, the final report (without the ORFS metrics and drop analysis, which the sign-off run repeats) and the GDS |
@@ -88,6 +88,10 @@ Tools needed: the `signoff` command, OpenROAD-flow-scripts (`FLOW_HOME`) with th
 | `make eco-route-selftest` | the stepped route's failure branch on a window of the routed database with a marker that it may not remove |
 | `make signoff` | the release: `make layout`, then `signoff run signoff/hqs.toml` with the own checks beside it (the netlist simulations, then the layout report, the read routes and the hand-off views, which read the final report's extraction), and last a check that the sign-off run's extraction holds the same parasitics (`flow/same_spef.py`; `make same-spef-selftest` shows it fail on a changed value); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars, which compare the figures with that record, so the two are separate runs. From a clean checkout it is the one command that makes every layout figure below |
 | `make release` | `signoff run --release` on the layout already built, into `build/signoff-release/`, after a record run whose `runs/signoff.csv` is committed |
+| `make eco1-signoff` | release 1.1 from a clean checkout: release 1.0's layout (`make layout`), the ECO on its final database (`make eco1-layout`: the gates added and placed with every other cell locked, every other routed net held as fixed shapes so that only the changed nets are routed, filler, the finish stages and the GDS, in `build/eco1/flow`), the patched RTL synthesised as the reference netlist (`make eco1-synth`), then `signoff run signoff/hqs_eco1.toml` with the own checks on the ECO's netlist and layout beside it and the SPEF comparison; `ECO1_SIGNOFF_ARGS=--record` records its figures under `hqs-eco1` in `runs/signoff.csv` |
+| `make eco1-sources`, `eco1-sim`, `eco1-function-check` | the patches in `eco/` applied to copies of `rtl/`, `tb/`, `model/` and `doc/registers.csv` in `build/eco1/src`, with the test cases generated again from the patched model; the 1.1 bench outside sign-off; 1.1's lock, design and bench under sign-off (in `make ci`) |
+| `make eco1-handoff-compare`, `eco1-image` | release 1.1's hand-off views against release 1.0's (`ECO1_HANDOFF_OLD`, by default `build/handoff`): LEF and pin order byte for byte, and each Liberty arc that moved by 0.5 ps or more; the picture of the changed region |
+| `make readback-check`, `readback-selftest` | the router's first pass and its checker on a window of release 1.0's final database with the clock nets' non-default rules off (run readback-1); the selftest keeps the rules, then blocks a wire, and each must fail |
 
 ## Documents
 
