@@ -266,8 +266,8 @@ or flow run that covers each finding and its result.
        table lists no exception.
      - ECO sign-off runs eco1-2 and eco1-3 (setup in ``func`` and ``bist`` at SS, the frozen placement and clock
        tree, cells moved)
-     - see runs eco1-2 and eco1-3: the worst path stays the refill branch into ``eligible[42]``, no start cell
-       moved
+     - pass (eco1-3): +17.4 ps at SS on the same refill path into ``eligible[42]`` (+16.2 in release 1.0),
+       122 cells added, none moved, removed or resized
    * - E3
      - The flag is set two cycles after the doorbell is decided, when the arbiter has already sampled the queue's
        eligible bit, so one grant can follow the doorbell's response. Without a stated window the model and the
@@ -299,5 +299,5 @@ or flow run that covers each finding and its result.
        patched copies of the RTL and testbench.
      - the model's own test (three checks added, each failing on a broken model); the generated case ``overrun``;
        ECO sign-off run (bench, gate simulation, coverage, mutants, equivalence, RTL comparison on release 1.1)
-     - pass (run eco1-2: bench 16 of 16, gate simulation 24 of 24, coverage 99.24% lines and 99.05% branches,
-       mutants 30 of 30 and 20 of 20, equivalence and RTL comparison pass)
+     - pass (runs eco1-2 and eco1-3: bench 16 of 16, gate simulation 24 of 24, coverage 99.24% lines and 99.05%
+       branches, mutants 100% of the draw and of control, equivalence and RTL comparison pass)

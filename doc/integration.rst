@@ -58,6 +58,21 @@ A driver written for release 1.0 may never have cleared the flag, since the flag
 cleared it with any value. Under release 1.1 such a queue stays stopped, so the driver must read QSTATUS of a
 flagged queue and write back its ``[7:0]``.
 
+Release 1.1's views come from the ECO's final database (run eco1-3, ``make eco1-signoff``, into
+``build/eco1/handoff/``) and were read back with the same checks as release 1.0's, which they passed with the same
+figures: the Liberty views within 1.53 ps of the flat block at 262 slacks, the SDCs per corner within 0.01 ps at
+324. Against release 1.0's views (``make eco1-handoff-compare``):
+
+- The LEF and the pin order are the same byte for byte, so the floorplan of the top does not change.
+- In the Liberty views the clock-to-output arcs of ``scan_out[2]`` and ``scan_out[3]`` are later by up to 32.8
+  and 19.5 ps (``func`` and ``bist`` at SS), because their nets passed over a new gate and were routed again. Every
+  other arc moved by less than 1.8 ps: ``rst_n`` 1.8 ps, ``scan_in`` up to 1.7 ps, ``dsp_data`` and ``dsp_owner``
+  0.6 ps.
+- The SDCs carry one more pair of exceptions inside the block: two cycles from the QSTATUS clear's captured
+  address and data to the overrun flags (``constraints/hqs_eco1.sdc``). They name leaf pins only and change no
+  port budget.
+- The register map's QSTATUS row says that a write clears the flag only with the current doorbell index.
+
 Hand-off views
 --------------
 

@@ -89,7 +89,7 @@ Runs
      - start
      - what it showed
    * - eco1-1
-     - the layout of commit a0ad9c9 with the detached wires, sign-off of 4c24da4
+     - the ECO scripts of 4c24da4 less the gate renaming
      - routed and finished (0 router violations after 7 iterations), but gates and nets shared names, so the
        netlist checks could not read the netlist, and 121 nets had no parasitics. Setup missed by 418 ps from
        ``c_addr`` through the QSTATUS multiplexer and the compare to the overrun flags.
@@ -99,7 +99,7 @@ Runs
        again against a first bound of 320) and record (no row yet). The hand-off SDC check refused ``get_cells``.
    * - eco1-3
      - cf8ceaa, ``make -o layout eco1-signoff ECO1_SIGNOFF_ARGS=--record`` in a fresh clone on rel-7's build
-     - the release 1.1 run, below
+     - SIGNOFF PASS in 1 h 02 min 34 s from release 1.0's final database, the own checks passing; below
 
 The clear's paths
 -----------------
@@ -135,3 +135,119 @@ cycle, and in eco1-2 that path missed by 17.1 ps at SS (21 endpoints, 0.19 ns in
    -0.0171   slack (VIOLATED)
 
 The compare's eleven gates were then taken in SLVT at larger drives (XNOR2x2, OR4x2, OR3x4) for eco1-3.
+
+eco1-3
+------
+
+A fresh clone of commit cf8ceaa (the run was started from b74c685 and took cf8ceaa's constraint file, the only
+file that differs between them that the run reads, 17 s in, before its sign-off stage), with ``build/flow`` taken
+from rel-7, ran ``make -o layout eco1-signoff ECO1_SIGNOFF_ARGS=--record`` at the Makefile's 12 threads, 20:48:15
+to 21:50:47. ``-o layout`` keeps make from judging rel-7's folder by file dates. Nothing else ran on the machine
+but, in its first 27 minutes, the end of the read-back study of run readback-1 (4 threads).
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 599 s
+   PASS  frozen       6 of 6 items passed, 491 s
+   PASS  equiv        6 of 6 items passed, 338 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 230 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hqs-eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+   SPEF SAME PASS
+
+The clone has no lock folder beside it, so lock is not applicable there; ``signoff lock`` passes in the project.
+The own checks passed on the ECO's netlist and layout: 16 chains flushed, BIST with 20 of 20 stuck bits flagged
+for their own macro, grant to ``dsp_valid`` 3 cycles, the four-state check on the reference netlist, the layout
+report, the read routes and every hand-off check (the Liberty views within 1.53 ps of the flat block at 262
+slacks, the SDCs per corner within 0.01 ps at 324, as release 1.0's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - edit, pin access, changed nets (``eco1_1_edit``)
+     - 2:42
+   * - hold (``eco1_2_hold``)
+     - 0:44
+   * - global and detailed route of 434 nets (``eco1_3_route``; the router 11:54, 14.0 GB peak)
+     - 12:43
+   * - release, filler and checks
+     - 1:00
+   * - finish stages: final report with extraction, GDS
+     - 4:03
+   * - reference netlist (``eco1-synth``)
+     - 5:03
+   * - sign-off run with the own checks beside it, then the SPEF comparison
+     - 36:07
+   * - ECO part, release 1.0's final database to the verdict
+     - 1:02:34 (limit 1:30:00)
+
+.. figure:: hqs_eco1.png
+
+   The changed region of eco1-3 (``make eco1-image``): the 122 new gates, the macros and the 434 nets routed again,
+   drawn alone; the eligibility logic of the queue state lies in the dense band.
+
+The router went from 2,194 markers after its first pass to 248, 163, 7, 4, 4 and 0, and wrote 16,467 um of new
+wire.
+
+.. list-table:: Release 1.0 (rel-7) against release 1.1 (eco1-3)
+   :header-rows: 1
+
+   * - figure
+     - rel-7
+     - eco1-3
+   * - cells added, moved, removed, resized; nets routed again
+     - 
+     - 122, 0, 0, 0; 433
+   * - setup at SS, ``func`` and ``bist``
+     - +16.2 ps
+     - +17.4 ps, the same path (refill branch into ``eligible[42]``)
+   * - setup at SS, ``shift``
+     - +295.8 ps
+     - +290.4 ps
+   * - hold at FF, every mode
+     - +8.2 ps
+     - +8.2 ps (8.244 against 8.233)
+   * - slew at SS
+     - 0.2987 ns, 21.3 ps of margin
+     - 0.312 ns at ``eco1_u_serve_43/B``, 8.0 ps of margin
+   * - capacitance
+     - 10.06 fF
+     - 10.06 fF
+   * - port-register skew at SS; clock-pin slew
+     - 47.1 ps; 46.37 ps
+     - 47.2 ps; 46.37 ps
+   * - static IR drop, VSS
+     - 1.759%
+     - 1.759%
+   * - power at TT
+     - 70.72 mW
+     - 70.72 mW
+   * - wire length; vias
+     - 749,344 um; 757,750
+     - 755,585 um; 767,711
+   * - utilization counting halos; SLVT share
+     - 55.58%; 7.77%
+     - 55.60%; 7.78% of 66,699
+   * - DRC markers in rules that stock blocks break too (not judged)
+     - 47,412
+     - 47,564
+
+Slew is the one class whose margin fell. Its worst pin is the B input of the AND2 that gates queue 43's enable:
+the gate sits at its loads in the eligibility logic, and the overrun register's QN, an ``SDFHx1`` output, drives
+the new wire across to it. A buffer beside the register would have kept the margin. The other slew changes are at
+TT and FF (0.2883 and 0.2931 ns at ``_060588_/B2``, a net routed again beside a new gate).
+
+The hand-off views of 1.1 (``make eco1-handoff-compare`` against rel-7's) keep the LEF and the pin order byte for
+byte. In the Liberty views the clock-to-output arcs of ``scan_out[2]`` and ``scan_out[3]`` moved by up to 32.8 and
+19.5 ps (bist and func at SS, later), since their nets passed over a new gate and were routed again; every other
+arc moved by less than 1.8 ps (``rst_n`` 1.8, ``scan_in`` up to 1.7, ``dsp_data`` and ``dsp_owner`` 0.6).
+
+Not checked or left open: the run reused rel-7's layout, so release 1.1's one-command chain from a clean checkout
+(release 1.0's layout first) has not run; nor has ``make signoff`` at this commit, whose release 1.0 inputs are
+the files of 75962de (the release check's) but for ``flow/handoff_sdc.tcl`` and two make files, which read an
+extra SDC or register map only when a variable names one. The read-back check (run readback-1) read three windows.
+The held nets' non-default rules stay on while the ECO routes, so the new wires keep the doubled spacing from clock
+wires where the router applies it to special wires, which was not examined.

@@ -248,3 +248,45 @@ router's, and DRC is not run until a GDS exists.
      - 0 router violations; DRC and LVS pass
      - 66,648 cells, 8,736 um2 of cells
      - :doc:`rel-7`
+   * - readback-1
+     - rel-7's router and final databases, read back only, 4 threads
+     - the router's first pass on three windows and its checker in boxes: the clock nets' non-default rule on
+       their tapered pin vias, and the checker's tile edges; with the rules off 0 markers (17 to 89 before)
+     - 
+     - 
+     - 
+     - 
+     - 0 markers in every window with the rules off
+     - 
+     - :doc:`readback-1`
+   * - eco1-1
+     - the ECO scripts of 4c24da4 less the gate renaming, on rel-7's final database
+     - routed (0 router violations), but gates named like their nets: the netlist checks could not read it
+     - -418 (SS, the clear's compare behind the QSTATUS multiplexer)
+     - 
+     - 
+     - 0 at global route
+     - 0 router violations
+     - +122 cells
+     - :doc:`eco1`
+   * - eco1-2
+     - 4c24da4 with the gates renamed, sign-off of 1169594
+     - GDS in 22 min 25 s; 27 groups passed, failed slack, goals and record
+     - -17.1 (SS, doorbell index through the compare)
+     - -0.19
+     - +8.2 ps at FF
+     - 0 at global route
+     - 0 router violations; DRC and LVS pass
+     - +122 cells, 433 nets routed again
+     - :doc:`eco1`
+   * - eco1-3
+     - cf8ceaa, ``make -o layout eco1-signoff ECO1_SIGNOFF_ARGS=--record`` in a fresh clone on rel-7's build
+     - release 1.1: SIGNOFF PASS hqs-eco1 (29 groups) with the own checks and the SPEF comparison, 1 h 02 min
+       34 s from release 1.0's final database
+     - +17.4 (SS, func, extracted)
+     - 0
+     - +8.2 ps at FF
+     - 0 at global route
+     - 0 router violations; DRC and LVS pass
+     - 66,770 cells, 8,745 um2 of cells; 122 added, 0 moved, 433 nets routed again
+     - :doc:`eco1`

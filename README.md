@@ -9,10 +9,12 @@ macros are reached over APB. The block is one flat ASAP7 level at 850 MHz with `
 ![routed layout](runs/hqs_routed.png)
 
 **Status.** Release 1.0 is commit 7b405c7 and is signed off: `make release` on run rel-5's layout gave SIGNOFF
-PASS with the record group 18 of 18. Its release check, `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout of commit 75962de, rebuilt the same layout and gave SIGNOFF PASS with 29 groups and every own check
-passing in 4 h 12 min 11 s. Release 1.1, in progress, is an ECO of release 1.0's routed database that stops a
-queue whose doorbell overran, built from a clean checkout by its own make target.
+PASS with the record group 18 of 18, and its release check, `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of commit 75962de, rebuilt the same layout and gave SIGNOFF PASS with 29 groups in 4 h 12 min 11 s.
+Release 1.1 is commit cf8ceaa, an ECO of release 1.0's routed database in which a doorbell overrun stops its queue:
+run eco1-3 took release 1.0's final database to SIGNOFF PASS (`signoff/hqs_eco1.toml`, 29 groups) with every own
+check in 1 h 02 min 34 s, adding 122 cells and moving none. Its one-command build from a clean checkout (`make
+eco1-signoff`, release 1.0's layout first) has not been run.
 
 ## Targets
 
@@ -45,6 +47,29 @@ queue whose doorbell overran, built from a clean checkout by its own make target
 | release check from a clean checkout | 5 h | 4 h 12 min 11 s, SIGNOFF PASS with 29 groups (lock, goals 4 of 4, record 18 of 18) and every own check passing; nothing else on the machine | release check of 75962de, `make signoff SIGNOFF_ARGS=--release` | met, 47 min of margin |
 | CI from a clean clone | 20 min | 15 min 28 s at 8 threads with an empty HOME (lock, design, bench, coverage, mutants, the quick placement, `--early`, floorplan and scan check, four-state check, scan-enable grouping test) | 1559ffb, `bash .ci/run` | met |
 
+### Release 1.1
+
+Release 1.1 adds 122 gates to release 1.0's routed database (`runs/eco1.rst`). Every figure below is from run
+eco1-3 (commit cf8ceaa, `make -o layout eco1-signoff ECO1_SIGNOFF_ARGS=--record` on rel-7's layout), against
+release 1.0's from rel-7.
+
+| target | limit | release 1.1 | release 1.0 | state |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS in func, bist and shift at SS, TT and FF | SIGNOFF PASS, 29 groups (frozen, goals and the four variants of the new logic among them) | SIGNOFF PASS, 27 groups | met |
+| ECO size (goals) | 122 cells added, none moved or removed, at most 434 nets routed again | 122 added, 0 moved, 0 removed, 0 resized; 433 nets routed again (250 changed, the rest over the new gates' pins) | | met |
+| frozen | ports, pins, pin order, outline, placement, clock tree of release 1.0 | unchanged | | met |
+| setup at SS | 1.176 ns | +17.4 ps in func and bist (the same refill path into `eligible[42]`), +290.4 in shift | +16.2, +295.8 | met, margin kept |
+| hold at FF | 8 ps uncertainty | +8.2 ps in every mode | +8.2 | met, margin kept |
+| slew | 0.32 ns | 0.312 ns at SS on a new gate's input driven by an overrun register | 0.2987 | met, margin 8.0 ps from 21.3 (cause in `runs/eco1.rst`) |
+| capacitance, port-register skew, clock-pin slew | 23.04 fF, 58.8 ps, 60 ps | 10.06 fF, 47.2 ps, 46.37 ps | 10.06, 47.1, 46.37 | met |
+| static IR drop | 2% per rail | 1.759% VSS | 1.759% | met |
+| overrun window | at most one grant after the response (Interface specification, section Overrun) | at most one, the latest `dsp_valid` 4 cycles after the response | | met |
+| throughput, BIST, grant to `dsp_valid` | 425 M packets/s, under 50,000 cycles, at most 5 | 425.17; 5,179 cycles with 20 of 20 stuck bits flagged; 3 on the routed netlist | the same | met |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.24% lines, 99.05% branches; 100% of both draws | the same | met |
+| own checks | pass | 16 chains flushed, four-state, BIST, latency, layout report (55.60% with halos, SLVT 7.78%), read routes, every hand-off check | pass | met |
+| hand-off views | built and read back | built and read back; LEF and pin order equal to release 1.0's byte for byte; Liberty arcs of `scan_out[2]` and `[3]` later by up to 32.8 and 19.5 ps, every other arc within 1.8 ps | | met |
+| ECO part | 1 h 30 min from release 1.0's final database | 1 h 02 min 34 s at 12 threads | | met |
+
 Runs and their records are in `runs/`, and the history of the releases in `runs/history.rst`.
 
 **Open:**
@@ -57,6 +82,14 @@ Runs and their records are in `runs/`, and the history of the releases in `runs/
   tapered pin vias, and the checker's tile edges), but only three windows of the block were read; the whole block
   needs 21 to 34 GB in the router.
 - `make -n signoff` runs the sign-off run, since its recipe calls make (said in the Makefile).
+- Release 1.1's one-command build from a clean checkout (`make eco1-signoff`: release 1.0's layout, then the ECO,
+  about 5 h 20 min) has not been run; run eco1-3 reused rel-7's layout. `make signoff` has not been rerun at
+  cf8ceaa either: the release 1.0 chain reads the same files as at 75962de, whose release check rebuilt rel-7's
+  netlist (SHA-1 8bc8368d34a0), but for `flow/handoff_sdc.tcl`, `mk/handoff.mk` and `mk/handoff_timing.mk`, which
+  read an extra SDC or register map only when a variable names one.
+- Release 1.1's slew margin is 8.0 ps against release 1.0's 21.3 ps; the ECO's route reads the held nets'
+  non-default rules as they are, and whether the router keeps the doubled spacing of clock wires to new wires was
+  not examined (DRC and routing pass).
 
 **RTL freeze** is declared at commit 72855b3: a later RTL change needs a reason from a report, a review or a
 failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 311.04 x 155.52 um die, 2:1 at
