@@ -224,6 +224,32 @@ Not checked
   outcome is fixed: the macros' enables are held low (Design plan, Scan) and the owner word keeps its value
   through ``rst_n`` (Interface specification, APB registers).
 
+Release 1.1
+-----------
+
+Release 1.1's bench is this bench with ``eco/tb.patch``, and its model this model with ``eco/model.patch``, both
+applied to copies by ``make eco1-sources``; the cases of the copy are generated again from the patched model. The
+model predicts the overrun flag exactly (set only by a doorbell, cleared by ``rst_n``, the end of BIST or a QSTATUS
+write that carries the doorbell index) and grants no flagged queue; the generated case ``overrun`` walks the stop,
+stale and current clears, a clear while the queue waits for credit, enable writes while flagged and every eligible
+queue overrun. The directed cases sit in the existing runs, so the bench keeps twelve:
+
+- ``latency``: one queue alone at its level and two alternating in one level, each with a full ring and a producer
+  that keeps pushing, eight timed rounds each; every round counts the grants after the overrunning doorbell's
+  response (at most one) and takes the latest ``dsp_valid`` (``FIGURE overrun_window_cycles``, at most 4), half of
+  the rounds with the doorbell meeting a grant and half meeting a refill; every eligible queue overrun under
+  full-rate traffic.
+- ``apb``: the flag on all 48 queues, stale clears that leave it and current clears that clear it, and a clear
+  racing a doorbell at every core cycle of the write.
+- ``bist`` and ``resets``: the end of BIST and ``rst_n`` clear the flag; an overrunning doorbell in the first cycle
+  after the core reset; the first access after ``presetn`` is the clearing write of a queue stopped in mid-traffic.
+
+The assertion ``clear_inputs_stable`` in the patched queue state checks in every run that the clear's queue and
+data did not move in the cycle before a clear, which the two-cycle constraint of ``constraints/hqs_eco1.sdc``
+rests on. Four variants of the new logic (``eco/variants/``: the refill branch with the raw enable, the stop stuck
+at 0, a clear that wins over the doorbell, a clear without the index compare) are sign-off faults that must fail
+the bench; each does. None of the sign-off draw's mutants lands on the new logic.
+
 Surviving mutants
 -----------------
 
