@@ -13,7 +13,8 @@ netlist) and gave SIGNOFF PASS by itself, writing the committed record unchanged
 its sign-off run from the final report's extraction, equal rel-5's (the 14 Liberty views byte for byte). The
 release check of 75962de, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, rebuilt the same layout
 once more (the same final netlist) and gave SIGNOFF PASS with the release bars, its own checks and the hand-off
-checks passing, with the same figures. The figures below are rel-7's. Each measured figure is in a table that
+checks passing, with the same figures. Release 1.1 is commit cf8ceaa, an ECO of release 1.0's routed database
+(section Release 1.1, run eco1-3). The figures below are rel-7's. Each measured figure is in a table that
 names its run, so that a later run can replace it in place.
 
 .. list-table::
