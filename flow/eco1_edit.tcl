@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 # the overrun flags, which missed by 17 ps at SS in RVT and LVT x1 gates (run eco1-2), so it takes SLVT in larger
 # drives. The RVT XNOR2 would also lack fast-corner arcs (STA-1111).
 set inverter_cell INVx1_ASAP7_75t_R
+set buffer_cell BUFx2_ASAP7_75t_R
 set or2_cell OR2x2_ASAP7_75t_R
 set and2_cell AND2x2_ASAP7_75t_R
 set xnor_cell XNOR2x2_ASAP7_75t_SL
@@ -149,7 +150,9 @@ proc place_of {iterms} {
 # multiplexer of the refill branch. The enable register's gate inputs that reach only eligible bits are moved to the
 # gated value; the descriptor read-back and the BIST start check keep the enable itself. A load that sees ~enable
 # takes ~serve = ~enable | overrun (an inverter on the overrun register's QN and an OR2); one that sees enable takes
-# serve = enable & ~overrun (an AND2 with the QN).
+# serve = enable & ~overrun (an AND2 with the QN). The QN reaches them through a BUFx2 beside the register: the
+# register is an SDFHx1, and driving the new gates across the queue's logic itself took its net to 0.312 ns of the
+# 0.32 ns slew limit at SS (run eco1-3), where release 1.0 had 0.299 ns at worst.
 set queues 0
 set moved_loads 0
 while {[dict exists $registers "u_descriptors.enable\[$queues\]"]} {
@@ -157,7 +160,11 @@ while {[dict exists $registers "u_descriptors.enable\[$queues\]"]} {
     incr queues
     set enable [register "u_descriptors.enable\[$q\]"]
     set overrun [register "u_queue_state.overrun\[$q\]"]
-    set overrun_n [[$overrun findITerm QN] getNet]
+    set overrun_qn [$overrun findITerm QN]
+    set repeater [add_gate $buffer_cell "eco1_overrun_n_$q" [place_of [list $overrun_qn]]]
+    set overrun_n [add_net "eco1_overrun_n_$q"]
+    connect $repeater A [$overrun_qn getNet]
+    connect $repeater Y $overrun_n
     set groups [dict create]
     foreach load [gate_loads [[$enable findITerm QN] getNet]] {
         lassign $load iterm polarity
@@ -178,7 +185,7 @@ while {[dict exists $registers "u_descriptors.enable\[$queues\]"]} {
         }
         if {$polarity == 0} {
             set gate [add_gate $or2_cell "eco1_serve_n_$q" [place_of $iterms]]
-            set inverter [add_gate $inverter_cell "eco1_overrun_$q" [place_of [list [$overrun findITerm QN] [lindex $iterms 0]]]]
+            set inverter [add_gate $inverter_cell "eco1_overrun_$q" [place_of [list $overrun_qn [lindex $iterms 0]]]]
             set overrun_true [add_net "eco1_overrun_$q"]
             connect $inverter A $overrun_n
             connect $inverter Y $overrun_true

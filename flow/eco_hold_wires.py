@@ -2,11 +2,14 @@
 
 hold: each regular net that has wiring becomes a special net with one special wire that repeats its wiring shape
 for shape (segments with their extensions and widths, vias, patches), so that the detailed router treats it as a
-fixed obstruction and routes only the nets without wiring. Their own wiring stays in place. Their global-route
-guides are removed, since the router takes the guides of a special net for unconnected ones.
+fixed obstruction and routes only the nets without wiring. The router keeps only a layer's own spacing from a
+special wire, so a net with a non-default rule (the clock tree's, double spacing) is held with its shapes on M3 and
+above widened by the rule's extra spacing. The nets' own wires wait detached from them meanwhile, since the router
+deletes every net's wiring when it writes its result. Their global-route guides are removed, since the router takes
+the guides of a special net for unconnected ones.
 With --freed, a net with a shape on M1 or M2 within 0.04 um of a pin of a net without wiring (a changed net), of the
-instances that --pins-of names, is not held but loses its wiring too, so that the router can reach those pins.
-Their wires wait detached meanwhile, since the router deletes every net's wiring when it writes its result.
+instances that --pins-of names, is not held but loses its wiring too, so that the router can reach those pins. A
+clock net there stops the script, since the clock tree keeps its wires.
 release: the added special wires are destroyed, the nets are regular again and take their own wires back.
 """
 import argparse
@@ -89,8 +92,35 @@ def segment(prev, cur, half_width, default_ext):
     return x1, y1, x2, y2
 
 
+def ndr_growth(net):
+    """How far each layer's held shape of a net with a non-default rule is widened on M3 and above: the rule's
+    spacing less the layer's own, so that the router, which keeps a layer's own spacing from a special wire, keeps
+    the rule's spacing from the net's real wire. M1 and M2 keep their shapes, since the cells' pins are reached
+    there and a wider held shape would hide them."""
+    rule = net.getNonDefaultRule()
+    growth = {}
+    if rule is None:
+        return growth
+    for layer in tech.getLayers():
+        layer_rule = rule.getLayerRule(layer)
+        if layer_rule is None or layer.getType() != "ROUTING" or layer.getRoutingLevel() < 3:
+            continue
+        extra = layer_rule.getSpacing() - layer.getSpacing()
+        if extra > 0:
+            growth[layer.getId()] = extra
+    return growth
+
+
+def widened(growth, layer, box):
+    extra = growth.get(layer.getId(), 0)
+    x1, y1, x2, y2 = box
+    return x1 - extra, y1 - extra, x2 + extra, y2 + extra
+
+
 def hold(net):
-    """Repeat the shapes of the net's wire as a special wire, in the order of odb's own shape iterator."""
+    """Repeat the shapes of the net's wire as a special wire, in the order of odb's own shape iterator, each widened
+    by ndr_growth."""
+    growth = ndr_growth(net)
     wire = net.getWire()
     size = wire.length()
     ops = [wire.getOpcode(index) for index in range(size)]
@@ -149,7 +179,7 @@ def hold(net):
                 direction = layer.getDirection()
                 if (kind == X and direction == "VERTICAL") or (kind == Y and direction == "HORIZONTAL"):
                     width = layer.getWrongWayWidth() // 2
-            add_box(swire, layer, *segment(prev, (x, y, ext), width, half))
+            add_box(swire, layer, *widened(growth, layer, segment(prev, (x, y, ext), width, half)))
             shapes += 1
             prev = (x, y, ext)
         elif kind == COLINEAR:
@@ -162,7 +192,7 @@ def hold(net):
                 prev = (prev[0], prev[1], None)
                 continue
             if count > 1:
-                add_box(swire, layer, *segment(prev, (prev[0], prev[1], None), half, half))
+                add_box(swire, layer, *widened(growth, layer, segment(prev, (prev[0], prev[1], None), half, half)))
                 shapes += 1
             prev = (prev[0], prev[1], None)
         elif kind in (VIA, TECH_VIA):
@@ -178,7 +208,7 @@ def hold(net):
         elif kind == RECT:
             x1, y1, x2, y2 = operand, data[index], data[index + 1], data[index + 2]
             index += 3
-            add_box(swire, layer, prev[0] + x1, prev[1] + y1, prev[0] + x2, prev[1] + y2)
+            add_box(swire, layer, *widened(growth, layer, (prev[0] + x1, prev[1] + y1, prev[0] + x2, prev[1] + y2)))
             shapes += 1
     net.clearGuides()
     net.setSpecial()
@@ -240,6 +270,8 @@ if args.mode == "hold":
         shapes = hold(net)
         swire = net.getSWires()[0]
         if pins and blocks_pin(swire, pins):
+            if net.getSigType() == "CLOCK":
+                sys.exit(f"eco-hold: the clock net {net.getName()} passes over a new gate's pin")
             odb.dbSWire.destroy(swire)
             net.clearSpecial()
             odb.dbWire.destroy(net.getWire())

@@ -96,19 +96,37 @@ ECO1_POST_VARS = ODB=$(ECO1_RESULTS)/6_final.odb SPEF_DIR=$(ECO1_SPEF_DIR) LAYOU
 eco1-signoff: eco1-layout eco1-synth
 	mkdir -p $(ECO1_NETSIM) $(ECO1_POST) $(ECO1_SPEF_DIR)
 	for corner in SS TT FF; do ln -sfn $(ROOT)/$(ECO1_RESULTS)/6_final.spef $(ECO1_SPEF_DIR)/$$corner.spef; done
-	rm -f $(ECO1_NETSIM)/status $(ECO1_POST)/status
+	rm -f $(ECO1_NETSIM)/status $(ECO1_POST)/status $(ECO1_POST)/ndr_status
 	status=0; \
 	{ $(MAKE) -k -j3 scan-sim gates-sim eco1-xprop $(ECO1_OWN) > $(ECO1_NETSIM)/checks.log 2>&1; \
 	  echo $$? > $(ECO1_NETSIM)/status; \
 	  $(MAKE) -k -j2 layout-report read-routes handoff $(ECO1_POST_VARS) > $(ECO1_POST)/checks.log 2>&1; \
-	  echo $$? > $(ECO1_POST)/status; } & own=$$!; \
+	  echo $$? > $(ECO1_POST)/status; \
+	  $(MAKE) eco1-ndr-spacing > $(ECO1_POST)/ndr_spacing.log 2>&1; \
+	  echo $$? > $(ECO1_POST)/ndr_status; } & own=$$!; \
 	signoff run signoff/hqs_eco1.toml -j $(THREADS) $(ECO1_SIGNOFF_ARGS) || status=1; \
 	wait $$own; \
-	cat $(ECO1_NETSIM)/checks.log $(ECO1_POST)/checks.log; \
+	cat $(ECO1_NETSIM)/checks.log $(ECO1_POST)/checks.log $(ECO1_POST)/ndr_spacing.log; \
 	[ "$$(cat $(ECO1_NETSIM)/status)" = 0 ] || { status=1; echo "Error: a netlist simulation failed"; }; \
 	[ "$$(cat $(ECO1_POST)/status)" = 0 ] || { status=1; echo "Error: the layout report, the read routes or the hand-off views failed"; }; \
+	[ "$$(cat $(ECO1_POST)/ndr_status)" = 0 ] || { status=1; echo "Error: a rerouted net is closer to a clock wire than its rule allows"; }; \
 	$(FLOW_PYTHON) flow/same_spef.py $(ECO1_SPEF_DIR) build/signoff/hqs-eco1/parasitics || status=1; \
 	exit $$status
+
+# NDR SPACING
+# The nets that the ECO routed again, measured against the wires of the nets with a non-default rule (the clock
+# tree's) in the ECO's final database (flow/ndr_spacing.py): on M3 and above each keeps the rule's spacing, and on
+# every layer the layer's own. The selftest asks for twice the rule's spacing, which the routed nets do not keep
+# everywhere, so the check must fail.
+ECO1_NDR = openroad -python -exit -threads 1 flow/ndr_spacing.py --odb $(ECO1_RESULTS)/6_final.odb \
+	--nets $(ECO1_RESULTS)/eco1_changed_nets.txt $(ECO1_RESULTS)/eco1_freed_nets.txt
+.PHONY: eco1-ndr-spacing eco1-ndr-spacing-selftest
+eco1-ndr-spacing:
+	$(ECO1_NDR) --report $(ECO1)/ndr_spacing.txt
+
+eco1-ndr-spacing-selftest:
+	! $(ECO1_NDR) --rule-scale 2 > $(ECO1)/ndr_spacing_selftest.txt 2>&1
+	grep -q "NDR SPACING FAIL" $(ECO1)/ndr_spacing_selftest.txt
 
 # The four-state check on release 1.1's reference netlist
 eco1-xprop:

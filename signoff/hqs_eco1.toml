@@ -15,13 +15,14 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 adds gates to release 1.0's routed database and moves no cell of it"
 
 # ECO SIZE
-# From the patch: per queue an OR2 and an inverter for the 81 enable inputs that see ~enable and an AND2 for the 15
-# that see enable (48 + 48 + 15), and the clear compare's eight XNOR2, two OR4 and one OR3. The 250 nets that
-# gained or lost a pin are routed again, with the 184 held nets that crossed a new gate's pins within 0.04 um.
+# From the patch: per queue a BUFx2 beside the overrun register, an OR2 and an inverter for the 81 enable inputs
+# that see ~enable and an AND2 for the 15 that see enable (48 + 48 + 48 + 15), and the clear compare's eight XNOR2,
+# two OR4 and one OR3. The 298 nets that gained or lost a pin are routed again, with the 238 held nets that crossed a
+# new gate's pins within 0.04 um.
 [[goal]]
 figure = "cells_added"
-min = 122
-max = 122
+min = 170
+max = 170
 
 [[goal]]
 figure = "cells_removed"
@@ -33,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 434
+max = 536
 
 # MODES
 [[mode]]

@@ -123,6 +123,7 @@ installed by `.ci/run` from Debian where missing).
 | `make release` | `signoff run --release` on the layout already built, into `build/signoff-release/`, after a record run whose `runs/signoff.csv` is committed |
 | `make eco1-signoff` | release 1.1 from a clean checkout: release 1.0's layout (`make layout`), the ECO on its final database (`make eco1-layout`: the gates added and placed with every other cell locked, every other routed net held as fixed shapes so that only the changed nets are routed, filler, the finish stages and the GDS, in `build/eco1/flow`), the patched RTL synthesised as the reference netlist (`make eco1-synth`), then `signoff run signoff/hqs_eco1.toml` with the own checks on the ECO's netlist and layout beside it and the SPEF comparison; `ECO1_SIGNOFF_ARGS=--record` records its figures under `hqs-eco1` in `runs/signoff.csv` |
 | `make eco1-sources`, `eco1-sim`, `eco1-function-check` | the patches in `eco/` applied to copies of `rtl/`, `tb/`, `model/` and `doc/registers.csv` in `build/eco1/src`, with the test cases generated again from the patched model; the 1.1 bench outside sign-off; 1.1's lock, design and bench under sign-off (in `make ci`) |
+| `make eco1-ndr-spacing`, `eco1-ndr-spacing-selftest` | the nets that the ECO routed again against the clock tree's wires in its final database (`flow/ndr_spacing.py`): from M3 up each keeps the tree's non-default spacing, and everywhere the layer's own (part of `make eco1-signoff`); the selftest asks for twice the rule's spacing and must fail |
 | `make eco1-handoff-compare`, `eco1-image` | release 1.1's hand-off views against release 1.0's (`ECO1_HANDOFF_OLD`, by default `build/handoff`): LEF and pin order byte for byte, and each Liberty arc that moved by 0.5 ps or more; the picture of the changed region |
 | `make readback-check`, `readback-selftest` | the router's first pass and its checker on a window of release 1.0's final database with the clock nets' non-default rules off (run readback-1); the selftest keeps the rules, then blocks a wire, and each must fail |
 
