@@ -283,6 +283,36 @@ foreach entry $added {
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set new_insts [lmap entry $added {lindex $entry 0}]
+
+# Clock wires on M1 and M2, widened by 0.04 um, are blocked for the new gates while they are legalized, and the
+# blockages are removed after: a net with a shape that close to a new gate's pin would lose its wires and be routed
+# again (flow/eco_hold_wires.py, which stops on a clock net there), and the clock tree keeps its wires. Run eco1-3
+# routed six clock nets again so.
+set margin [expr {$dbu * 4 / 100}]
+set keepouts {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    while {[$paths getNextPath $path]} {
+        set item [odb::dbWirePathShape]
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [$via getBottomLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            if {[$layer getName] ni {M1 M2}} continue
+            lappend keepouts [odb::dbBlockage_create $block [expr {[$shape xMin] - $margin}] \
+                [expr {[$shape yMin] - $margin}] [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+        }
+    }
+}
+puts "eco1: [llength $keepouts] clock shapes on M1 and M2 blocked for the new gates"
 set locked {}
 foreach inst [$block getInsts] {
     if {$inst in $new_insts} continue
@@ -294,6 +324,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+foreach keepout $keepouts {
+    odb::dbBlockage_destroy $keepout
 }
 check_placement -verbose
 global_connect

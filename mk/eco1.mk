@@ -66,11 +66,12 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_DIGEST)
 		RUN_LOG_NAME_STEM=eco1_1_edit run
 	$(ECO1_HOLD) hold --odb $(ECO1_RESULTS)/eco1_placed.odb --out $(ECO1_RESULTS)/eco1_held.odb \
 		--nets $(ECO1_RESULTS)/eco1_held_nets.txt --freed $(ECO1_RESULTS)/eco1_freed_nets.txt --pins-of 'eco1_u_*' \
-		| tee $(ECO1_LOGS)/eco1_2_hold.log
+		> $(ECO1_LOGS)/eco1_2_hold.log 2>&1; status=$$?; cat $(ECO1_LOGS)/eco1_2_hold.log; exit $$status
 	$(ECO1_FLOW_MAKE) HQS_ECO1_INPUT=eco1_held.odb HQS_ECO1_SDC=eco1_start.sdc HQS_ECO1_OUTPUT=eco1_routed_held.odb \
 		RUN_SCRIPT=$(ROOT)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=eco1_3_route run
 	$(ECO1_HOLD) release --odb $(ECO1_RESULTS)/eco1_routed_held.odb --out $(ECO1_RESULTS)/eco1_routed.odb \
-		--nets $(ECO1_RESULTS)/eco1_held_nets.txt | tee $(ECO1_LOGS)/eco1_4_release.log
+		--nets $(ECO1_RESULTS)/eco1_held_nets.txt > $(ECO1_LOGS)/eco1_4_release.log 2>&1; status=$$?; \
+		cat $(ECO1_LOGS)/eco1_4_release.log; exit $$status
 	$(ECO1_FLOW_MAKE) HQS_ECO1_INPUT=eco1_routed.odb HQS_ECO1_SDC=eco1_start.sdc \
 		RUN_SCRIPT=$(ROOT)/flow/eco1_fill.tcl RUN_LOG_NAME_STEM=eco1_5_fill run
 	$(ECO1_FLOW_MAKE) do-finish do-gds $(FLOW_FINISH_SKIP)
