@@ -6,7 +6,8 @@ concrete cases: area and pins against the floorplan, timing budgets across bound
 power, and the design's own hazards. R1 to R13 come from that reading. C1 to C4 come from a second reading of the
 fixed plan. L1 to L4 come from reading the landed design after run eco-2, and L5 to L7 from reading release 1.0
 after its release check. E1 to E5 come from reading the release 1.1 change (a doorbell overrun stops its queue)
-against the released RTL, model and worst paths before the change was made. Every fix stands in the Design plan
+against the released RTL, model and worst paths before the change was made, and E6 to E8 from reading its first
+signed-off layout (run eco1-3) against release 1.0's. Every fix stands in the Design plan
 and, where it shows at the ports, in the Interface specification. The last column gives the testbench run, model
 or flow run that covers each finding and its result.
 
@@ -264,10 +265,10 @@ or flow run that covers each finding and its result.
        granted-queue multiplexer and the ordinary check), whose setup slack on release 1.0's database was at least
        486.5 ps, and the refill data input stays as it is. No start cell is replaced or moved, so the frozen
        table lists no exception.
-     - ECO sign-off runs eco1-2 and eco1-3 (setup in ``func`` and ``bist`` at SS, the frozen placement and clock
-       tree, cells moved)
-     - pass (eco1-3): +17.4 ps at SS on the same refill path into ``eligible[42]`` (+16.2 in release 1.0),
-       122 cells added, none moved, removed or resized
+     - ECO sign-off runs eco1-2, eco1-3 and eco1-7 (setup in ``func`` and ``bist`` at SS, the frozen placement
+       and clock tree, cells moved)
+     - pass (eco1-7): +17.3 ps at SS on the same refill path into ``eligible[42]`` (+16.2 in release 1.0),
+       170 cells added, none moved, removed or resized (eco1-3: +17.4 ps with 122)
    * - E3
      - The flag is set two cycles after the doorbell is decided, when the arbiter has already sampled the queue's
        eligible bit, so one grant can follow the doorbell's response. Without a stated window the model and the
@@ -299,5 +300,36 @@ or flow run that covers each finding and its result.
        patched copies of the RTL and testbench.
      - the model's own test (three checks added, each failing on a broken model); the generated case ``overrun``;
        ECO sign-off run (bench, gate simulation, coverage, mutants, equivalence, RTL comparison on release 1.1)
-     - pass (runs eco1-2 and eco1-3: bench 16 of 16, gate simulation 24 of 24, coverage 99.24% lines and 99.05%
+     - pass (runs eco1-2, eco1-3 and eco1-7: bench 16 of 16, gate simulation 24 of 24, coverage 99.24% lines and 99.05%
        branches, mutants 100% of the draw and of control, equivalence and RTL comparison pass)
+   * - E6
+     - The ECO route held every routed net as a special wire, and the router keeps only a layer's own spacing
+       from a special wire, so the rerouted nets ran beside clock wires under the tree's non-default spacing:
+       704 shape pairs on M3 to M6, 143 um side by side, on 72 nets beside 109 clock nets (run ndr-1 on eco1-3).
+     - medium
+     - The hold script widens a held clock net's shapes on M3 and above by the rule's extra spacing; M1 and M2,
+       where the tree tapers at its sinks, keep their shapes. ``flow/ndr_spacing.py`` checks the rerouted nets in
+       ``make eco1-signoff``; its selftest asks for twice the rule's spacing and fails.
+     - runs ndr-1 (eco1-3 fails, rel-7 passes), eco1-5 and eco1-7 (``make eco1-ndr-spacing``)
+     - pass (eco1-7): NDR SPACING PASS for its 536 rerouted nets, none under the rule's spacing from M3 up (35 pairs
+       on M2, 5.49 um side by side); ndr-1 failed eco1-3's database with 704 pairs and passed rel-7's; the
+       selftest fails as it must
+   * - E7
+     - Six clock nets (five leaves and a gated clock's root) had shapes on M1 or M2 within 0.04 um of a new gate's
+       pin, and eco1-3 routed them again with the freed signal nets, although the ECO was to leave the tree's
+       wiring as it was. Frozen ``clock_tree`` compares cells and connections, so it passed.
+     - medium
+     - A clock net there stops the hold script, so such a run fails before it routes.
+     - runs eco1-5, eco1-6 and eco1-7 (their hold steps and lists of freed nets)
+     - pass (eco1-7): no clock net among its 238 freed nets. The first ECO start of eco1-6 stopped in the hold step
+       on ``clknet_leaf_77_clk_regs``, before the keepouts of 9c8b01e that block the clock nets' M1 and M2 shapes
+       while the new gates are legalized
+   * - E8
+     - The overrun register (an ``SDFHx1``) drove the new gates at the eligibility logic through its QN, and slew
+       at SS rose to 0.312 ns of 0.32 at a new AND2's input, from release 1.0's 0.2987 ns (margin 8.0 ps from
+       21.3).
+     - low
+     - A BUFx2 beside each overrun register drives the new gates (48 cells more, 170 in all).
+     - runs eco1-5 (timing session at SS) and eco1-6 (sign-off slew at SS, TT and FF)
+     - pass (eco1-7): 0.2987 ns at SS at ``_064537_/A2``, release 1.0's pin and figure (21.3 ps of margin); at TT
+       and FF 0.2861 and 0.2908 ns at a net routed again beside a new gate (release 1.0: 0.2336 and 0.2347)

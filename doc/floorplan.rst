@@ -318,7 +318,11 @@ them against rails, cell obstructions and the nets' own pins. With the rules tak
 gave 0 markers where they had given 17 to 89. The markers that the router's checker finds in small boxes lie at its
 own tile edges, where it reads a via but not the wire beside it, and boxes under 3.5 um give none. Neither is a
 fault in the wires. Release 1.1's ECO route does not read the routed wires back into the router at all: it holds
-them as fixed shapes (run eco1). The release 1.0 chain has no ECO route.
+them as fixed shapes (run eco1). The router keeps only a layer's own spacing from such a shape, so a held clock
+net's shapes on M3 and above are widened by its rule's extra spacing (0.018 um on M3, 0.024 on M4 and M5, 0.032 on
+M6 and M7) for the route, and ``make eco1-ndr-spacing`` checks the rerouted nets against the clock wires afterwards
+(run ndr-1: without the widening, eco1-3 left 704 pairs under the rule's spacing). The release 1.0 chain has no
+ECO route.
 
 ``make eco-swap`` (``flow/eco_swap.tcl``) is a round that changes cells' threshold-voltage flavor alone. The kit's
 L, R and SL cells of one size share one layout, so no wire moves and no routing follows. It moves the first

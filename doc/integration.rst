@@ -13,8 +13,9 @@ netlist) and gave SIGNOFF PASS by itself, writing the committed record unchanged
 its sign-off run from the final report's extraction, equal rel-5's (the 14 Liberty views byte for byte). The
 release check of 75962de, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, rebuilt the same layout
 once more (the same final netlist) and gave SIGNOFF PASS with the release bars, its own checks and the hand-off
-checks passing, with the same figures. Release 1.1 is commit cf8ceaa, an ECO of release 1.0's routed database
-(section Release 1.1, run eco1-3). The figures below are rel-7's. Each measured figure is in a table that
+checks passing, with the same figures. Release 1.1 is commit 9c8b01e, an ECO of release 1.0's routed database
+(section Release 1.1, run eco1-7), whose build from a clean checkout rebuilt release 1.0's layout once more, the
+same final DEF and netlist as rel-7 (run eco1-6). The figures below are rel-7's. Each measured figure is in a table that
 names its run, so that a later run can replace it in place.
 
 .. list-table::
@@ -59,16 +60,17 @@ A driver written for release 1.0 may never have cleared the flag, since the flag
 cleared it with any value. Under release 1.1 such a queue stays stopped, so the driver must read QSTATUS of a
 flagged queue and write back its ``[7:0]``.
 
-Release 1.1's views come from the ECO's final database (run eco1-3, ``make eco1-signoff``, into
-``build/eco1/handoff/``) and were read back with the same checks as release 1.0's, which they passed with the same
-figures: the Liberty views within 1.53 ps of the flat block at 262 slacks, the SDCs per corner within 0.01 ps at
-324. Against release 1.0's views (``make eco1-handoff-compare``):
+Release 1.1's views come from the ECO's final database (run eco1-7, ``make eco1-signoff``, into
+``build/eco1/handoff/``) and were read back with the same checks as release 1.0's, which they passed. Against
+release 1.0's views (``make eco1-handoff-compare``):
 
 - The LEF and the pin order are the same byte for byte, so the floorplan of the top does not change.
-- In the Liberty views the clock-to-output arcs of ``scan_out[2]`` and ``scan_out[3]`` are later by up to 32.8
-  and 19.5 ps (``func`` and ``bist`` at SS), because their nets passed over a new gate and were routed again. Every
-  other arc moved by less than 1.8 ps: ``rst_n`` 1.8 ps, ``scan_in`` up to 1.7 ps, ``dsp_data`` and ``dsp_owner``
-  0.6 ps.
+- In the Liberty views the clock-to-output arcs of ``scan_out[2]`` and ``scan_out[3]`` are earlier by up to 29.3
+  and 21.8 ps (``func`` and ``bist`` at SS; in the FF early views by up to 15.6 and 10.3 ps), because their nets
+  were routed again: ``scan_out[2]`` leaves from the QN of ``overrun[6]``, which now also drives the ECO's buffer.
+  A top that times its scan capture against release 1.0's early views has that much less hold margin on these two
+  outputs. The setup and hold constraints of ``rst_n`` moved by up to 6.3 ps and those of ``scan_in[4]`` by up to
+  3.7 ps; every other arc moved by less than 0.5 ps.
 - The SDCs carry one more pair of exceptions inside the block: two cycles from the QSTATUS clear's captured
   address and data to the overrun flags (``constraints/hqs_eco1.sdc``). They name leaf pins only and change no
   port budget.

@@ -81,3 +81,14 @@ The own checks passed: 16 chains flushed, the four-state check, BIST in 5,178 to
 bits flagged for their own macro, grant to ``dsp_valid`` in 3 cycles, utilization counting halos 55.58%, SLVT
 7.77%, every hand-off check, and the SPEF comparison. The figures equal rel-7's: setup +16.16 ps, hold +8.23 ps at
 FF, drop 1.759%, die 48,372.94 um2 and power 70.72 mW.
+
+Release 1.1
+-----------
+
+Release 1.1 (a doorbell overrun stops its queue) is an ECO on release 1.0's final database (``runs/eco1.rst``).
+Its first signed-off build, run eco1-3 at cf8ceaa, reused rel-7's layout; reading it found rerouted nets under
+the clock tree's spacing, six clock nets routed again and a slew margin of 8.0 ps, and run ndr-1 measured the
+first. The ECO scripts of c577208 and 9c8b01e mended all three. Run eco1-6 rebuilt release 1.0's layout from a
+clean checkout, with rel-7's final DEF and netlist, and run eco1-7 took it to SIGNOFF PASS hqs-eco1 (29 groups)
+with every own check, 1 h 01 min 20 s from release 1.0's final database: 170 cells added, none moved, 531 nets
+routed again, setup +17.3 ps, hold +8.2 ps, slew 0.2987 ns at SS.

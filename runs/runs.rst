@@ -290,3 +290,59 @@ router's, and DRC is not run until a GDS exists.
      - 0 router violations; DRC and LVS pass
      - 66,770 cells, 8,745 um2 of cells; 122 added, 0 moved, 433 nets routed again
      - :doc:`eco1`
+   * - ndr-1
+     - ``flow/ndr_spacing.py`` on eco1-3's and rel-7's final databases, for eco1-3's 434 rerouted nets
+     - eco1-3's rerouted nets under the clock tree's non-default spacing at 704 shape pairs on M3 to M6 (143 um
+       side by side; none under the layer's own); release 1.0's: 1 pair on M2
+     - 
+     - 
+     - 
+     - 
+     - NDR SPACING FAIL (eco1-3), PASS (rel-7)
+     - 
+     - :doc:`eco1`
+   * - eco1-4
+     - the hold script's widening of clock wires alone (working copy), ``make -o layout eco1-layout THREADS=3``
+       on rel-7's database
+     - GDS in 45 min 24 s beside another run; no pair under the clock rule's spacing from M3 up
+     - 
+     - 
+     - 
+     - 0 at global route
+     - 0 router violations
+     - +122 cells, 434 nets routed again
+     - :doc:`eco1`
+   * - eco1-5
+     - c577208's ECO scripts, ``make -o layout eco1-layout THREADS=3`` on rel-7's database
+     - GDS in 50 min 18 s beside another run; NDR SPACING PASS; worst slew 0.2987 ns at SS (timing session on its
+       extraction), as release 1.0
+     - 
+     - 
+     - 
+     - 0 at global route
+     - 0 router violations
+     - +170 cells, 536 nets routed again (298 changed, 238 over new pins, no clock net)
+     - :doc:`eco1`
+   * - eco1-6
+     - clean clone of 7a41af4, ``make eco1-signoff ECO1_SIGNOFF_ARGS=--record``, 12 threads, stopped as the ECO
+       began; then at c577208 the same command
+     - release 1.0's layout in 3 h 37 min 33 s, final DEF and netlist equal to rel-7's (netlist SHA-1
+       8bc8368d34a0); the ECO of c577208 stopped in its hold step on a clock net beside a new gate's pin
+     - 
+     - 
+     - 
+     - 0 at global route
+     - 0 router violations (release 1.0's layout)
+     - 66,648 cells (release 1.0)
+     - :doc:`eco1`
+   * - eco1-7
+     - the same clone at 9c8b01e, ``make eco1-signoff ECO1_SIGNOFF_ARGS=--record``, 12 threads
+     - release 1.1: SIGNOFF PASS hqs-eco1 (29 groups) with the own checks, NDR SPACING PASS and SPEF SAME PASS,
+       1 h 01 min 20 s from release 1.0's final database
+     - +17.3 (SS, func, extracted)
+     - 0
+     - +8.2 ps at FF
+     - 0 at global route
+     - 0 router violations; DRC and LVS pass
+     - 66,818 cells, 8,749 um2 of cells; 170 added, 0 moved, 531 nets routed again
+     - :doc:`eco1`

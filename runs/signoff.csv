@@ -19,17 +19,17 @@ hqs-eco1,bench_bist_cycles,5179
 hqs-eco1,bench_dispatch_mpps,425.17
 hqs-eco1,bench_overrun_window_cycles,4
 hqs-eco1,bench_push_mpps,425.17
-hqs-eco1,cell_area_um2,8745.11
+hqs-eco1,cell_area_um2,8748.61
 hqs-eco1,core_area_um2,47038.6
 hqs-eco1,die_area_um2,48372.9
 hqs-eco1,excepted_endpoints,9748
 hqs-eco1,exceptions,16
-hqs-eco1,hold_slack_ns,0.008244
+hqs-eco1,hold_slack_ns,0.0082
 hqs-eco1,max_delays_ns,1.176
 hqs-eco1,multicycles,3
 hqs-eco1,period_ns,1.176
-hqs-eco1,power_mw,70.7217
-hqs-eco1,setup_slack_ns,0.017351
+hqs-eco1,power_mw,70.7222
+hqs-eco1,setup_slack_ns,0.017273
 hqs-eco1,synth_cells,56251
 hqs-eco1,timed_endpoints,55031
-hqs-eco1,wire_length_um,755585
+hqs-eco1,wire_length_um,755704

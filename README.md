@@ -11,10 +11,11 @@ macros are reached over APB. The block is one flat ASAP7 level at 850 MHz with `
 **Status.** Release 1.0 is commit 7b405c7 and is signed off: `make release` on run rel-5's layout gave SIGNOFF
 PASS with the record group 18 of 18, and its release check, `make signoff SIGNOFF_ARGS=--release` from a clean
 checkout of commit 75962de, rebuilt the same layout and gave SIGNOFF PASS with 29 groups in 4 h 12 min 11 s.
-Release 1.1 is commit cf8ceaa, an ECO of release 1.0's routed database in which a doorbell overrun stops its queue:
-run eco1-3 took release 1.0's final database to SIGNOFF PASS (`signoff/hqs_eco1.toml`, 29 groups) with every own
-check in 1 h 02 min 34 s, adding 122 cells and moving none. Its one-command build from a clean checkout (`make
-eco1-signoff`, release 1.0's layout first) has not been run.
+Release 1.1 is commit 9c8b01e, an ECO of release 1.0's routed database in which a doorbell overrun stops its queue:
+from a clean checkout, `make eco1-signoff` rebuilt release 1.0's layout exactly (run eco1-6, the same final DEF
+and netlist as rel-7) and, in run eco1-7, took its final database to SIGNOFF PASS (`signoff/hqs_eco1.toml`, 29
+groups) with every own check in 1 h 01 min 20 s, adding 170 cells and moving none. Its first build (run eco1-3,
+commit cf8ceaa) is superseded: it left rerouted nets under the clock tree's spacing and lost 13 ps of slew margin.
 
 ## Targets
 
@@ -49,26 +50,28 @@ eco1-signoff`, release 1.0's layout first) has not been run.
 
 ### Release 1.1
 
-Release 1.1 adds 122 gates to release 1.0's routed database (`runs/eco1.rst`). Every figure below is from run
-eco1-3 (commit cf8ceaa, `make -o layout eco1-signoff ECO1_SIGNOFF_ARGS=--record` on rel-7's layout), against
-release 1.0's from rel-7.
+Release 1.1 adds 170 gates to release 1.0's routed database (`runs/eco1.rst`). Every figure below is from run
+eco1-7 (commit 9c8b01e, `make eco1-signoff ECO1_SIGNOFF_ARGS=--record` in a clean clone whose release 1.0 layout
+run eco1-6 had built), against release 1.0's from rel-7.
 
 | target | limit | release 1.1 | release 1.0 | state |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS in func, bist and shift at SS, TT and FF | SIGNOFF PASS, 29 groups (frozen, goals and the four variants of the new logic among them) | SIGNOFF PASS, 27 groups | met |
-| ECO size (goals) | 122 cells added, none moved or removed, at most 434 nets routed again | 122 added, 0 moved, 0 removed, 0 resized; 433 nets routed again (250 changed, the rest over the new gates' pins) | | met |
+| ECO size (goals) | 170 cells added, none moved or removed, at most 536 nets routed again | 170 added, 0 moved, 0 removed, 0 resized; 531 nets routed again (298 changed, the rest signal nets over the new gates' pins; no clock net) | | met |
 | frozen | ports, pins, pin order, outline, placement, clock tree of release 1.0 | unchanged | | met |
-| setup at SS | 1.176 ns | +17.4 ps in func and bist (the same refill path into `eligible[42]`), +290.4 in shift | +16.2, +295.8 | met, margin kept |
+| setup at SS | 1.176 ns | +17.3 ps in func and bist (the same refill path into `eligible[42]`), +290.9 in shift | +16.2, +295.8 | met, margin kept |
 | hold at FF | 8 ps uncertainty | +8.2 ps in every mode | +8.2 | met, margin kept |
-| slew | 0.32 ns | 0.312 ns at SS on a new gate's input driven by an overrun register | 0.2987 | met, margin 8.0 ps from 21.3 (cause in `runs/eco1.rst`) |
-| capacitance, port-register skew, clock-pin slew | 23.04 fF, 58.8 ps, 60 ps | 10.06 fF, 47.2 ps, 46.37 ps | 10.06, 47.1, 46.37 | met |
+| slew | 0.32 ns | 0.2987 ns at SS (release 1.0's pin); 0.2861 and 0.2908 ns at TT and FF on a net routed again beside a new gate | 0.2987; 0.2336 and 0.2347 | met, margin kept at SS (21.3 ps) |
+| capacitance, port-register skew, clock-pin slew | 23.04 fF, 58.8 ps, 60 ps | 10.05 fF, 47.2 ps, 46.37 ps | 10.06, 47.1, 46.37 | met |
+| clock tree's spacing | the rerouted nets keep the tree's non-default spacing from M3 up | 0 pairs under it (35 on M2, where the tree tapers at its sinks) | 0 | met |
 | static IR drop | 2% per rail | 1.759% VSS | 1.759% | met |
 | overrun window | at most one grant after the response (Interface specification, section Overrun) | at most one, the latest `dsp_valid` 4 cycles after the response | | met |
-| throughput, BIST, grant to `dsp_valid` | 425 M packets/s, under 50,000 cycles, at most 5 | 425.17; 5,179 cycles with 20 of 20 stuck bits flagged; 3 on the routed netlist | the same | met |
+| throughput, BIST, grant to `dsp_valid` | 425 M packets/s, under 50,000 cycles, at most 5 | 425.17; 5,178 to 5,179 cycles with 20 of 20 stuck bits flagged; 3 on the routed netlist | the same | met |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.24% lines, 99.05% branches; 100% of both draws | the same | met |
-| own checks | pass | 16 chains flushed, four-state, BIST, latency, layout report (55.60% with halos, SLVT 7.78%), read routes, every hand-off check | pass | met |
-| hand-off views | built and read back | built and read back; LEF and pin order equal to release 1.0's byte for byte; Liberty arcs of `scan_out[2]` and `[3]` later by up to 32.8 and 19.5 ps, every other arc within 1.8 ps | | met |
-| ECO part | 1 h 30 min from release 1.0's final database | 1 h 02 min 34 s at 12 threads | | met |
+| own checks | pass | 16 chains flushed, four-state, BIST, latency, layout report (55.61% with halos, SLVT 7.77%), read routes, every hand-off check, clock spacing | pass | met |
+| hand-off views | built and read back | built and read back; LEF and pin order equal to release 1.0's byte for byte; Liberty arcs of `scan_out[2]` and `[3]` earlier by up to 29.3 and 21.8 ps, `rst_n` and `scan_in[4]` constraints within 6.3 ps, every other arc within 0.5 ps | | met |
+| ECO part | 1 h 30 min from release 1.0's final database | 1 h 01 min 20 s at 12 threads | | met |
+| build from a clean checkout | one make target | `make eco1-signoff`: release 1.0's layout 3 h 37 min 33 s (eco1-6), then the ECO part; the clone was moved from 7a41af4 to 9c8b01e when its ECO began, and make found the layout up to date | | met, stated |
 
 Runs and their records are in `runs/`, and the history of the releases in `runs/history.rst`.
 
@@ -82,14 +85,16 @@ Runs and their records are in `runs/`, and the history of the releases in `runs/
   tapered pin vias, and the checker's tile edges), but only three windows of the block were read; the whole block
   needs 21 to 34 GB in the router.
 - `make -n signoff` runs the sign-off run, since its recipe calls make (said in the Makefile).
-- Release 1.1's one-command build from a clean checkout (`make eco1-signoff`: release 1.0's layout, then the ECO,
-  about 5 h 20 min) has not been run; run eco1-3 reused rel-7's layout. `make signoff` has not been rerun at
-  cf8ceaa either: the release 1.0 chain reads the same files as at 75962de, whose release check rebuilt rel-7's
-  netlist (SHA-1 8bc8368d34a0), but for `flow/handoff_sdc.tcl`, `mk/handoff.mk` and `mk/handoff_timing.mk`, which
-  read an extra SDC or register map only when a variable names one.
-- Release 1.1's slew margin is 8.0 ps against release 1.0's 21.3 ps; the ECO's route reads the held nets'
-  non-default rules as they are, and whether the router keeps the doubled spacing of clock wires to new wires was
-  not examined (DRC and routing pass).
+- `make signoff` was not rerun at 9c8b01e. Its layout is the one that eco1-6 rebuilt from a clean checkout (final
+  DEF and netlist equal to rel-7's, netlist SHA-1 8bc8368d34a0), and its sign-off inputs are the release check's
+  files but for `flow/handoff_sdc.tcl`, `mk/handoff.mk` and `mk/handoff_timing.mk`, which read an extra SDC or
+  register map only when a variable names one.
+- Release 1.1's clean build ran as one clone in two starts: the clone of 7a41af4 built release 1.0's layout and was
+  stopped as its ECO began, and after `git pull` to 9c8b01e (ECO scripts, sign-off configuration, `mk/eco1.mk`
+  and README only) `make eco1-signoff` found the layout up to date and ran the ECO and the sign-off.
+- The first ECO start of eco1-6 placed a new gate beside a clock wire where eco1-5 and eco1-7, from the same
+  database, placed none; the cause was not found (its edit log was overwritten). The keepouts of 9c8b01e make the
+  placement keep off clock wires either way, and the hold step stops on a clock net.
 
 **RTL freeze** is declared at commit 72855b3: a later RTL change needs a reason from a report, a review or a
 failing test. The outline for the frozen RTL is a 306.72 x 153.36 um core in a 311.04 x 155.52 um die, 2:1 at
@@ -121,7 +126,7 @@ installed by `.ci/run` from Debian where missing).
 | `make eco-route-selftest` | the stepped route's failure branch on a window of the routed database with a marker that it may not remove |
 | `make signoff` | the release: `make layout`, then `signoff run signoff/hqs.toml` with the own checks beside it (the netlist simulations, then the layout report, the read routes and the hand-off views, which read the final report's extraction), and last a check that the sign-off run's extraction holds the same parasitics (`flow/same_spef.py`; `make same-spef-selftest` shows it fail on a changed value); `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars, which compare the figures with that record, so the two are separate runs. From a clean checkout it is the one command that makes every layout figure below |
 | `make release` | `signoff run --release` on the layout already built, into `build/signoff-release/`, after a record run whose `runs/signoff.csv` is committed |
-| `make eco1-signoff` | release 1.1 from a clean checkout: release 1.0's layout (`make layout`), the ECO on its final database (`make eco1-layout`: the gates added and placed with every other cell locked, every other routed net held as fixed shapes so that only the changed nets are routed, filler, the finish stages and the GDS, in `build/eco1/flow`), the patched RTL synthesised as the reference netlist (`make eco1-synth`), then `signoff run signoff/hqs_eco1.toml` with the own checks on the ECO's netlist and layout beside it and the SPEF comparison; `ECO1_SIGNOFF_ARGS=--record` records its figures under `hqs-eco1` in `runs/signoff.csv` |
+| `make eco1-signoff` | release 1.1 from a clean checkout: release 1.0's layout (`make layout`), the ECO on its final database (`make eco1-layout`: the gates added and placed with every other cell locked and the clock wires' M1 and M2 shapes blocked, every other routed net held as fixed shapes (the clock tree's widened by its spacing rule) so that only the changed nets are routed, filler, the finish stages and the GDS, in `build/eco1/flow`), the patched RTL synthesised as the reference netlist (`make eco1-synth`), then `signoff run signoff/hqs_eco1.toml` with the own checks on the ECO's netlist and layout beside it (the clock spacing of the rerouted nets among them) and the SPEF comparison; `ECO1_SIGNOFF_ARGS=--record` records its figures under `hqs-eco1` in `runs/signoff.csv` |
 | `make eco1-sources`, `eco1-sim`, `eco1-function-check` | the patches in `eco/` applied to copies of `rtl/`, `tb/`, `model/` and `doc/registers.csv` in `build/eco1/src`, with the test cases generated again from the patched model; the 1.1 bench outside sign-off; 1.1's lock, design and bench under sign-off (in `make ci`) |
 | `make eco1-ndr-spacing`, `eco1-ndr-spacing-selftest` | the nets that the ECO routed again against the clock tree's wires in its final database (`flow/ndr_spacing.py`): from M3 up each keeps the tree's non-default spacing, and everywhere the layer's own (part of `make eco1-signoff`); the selftest asks for twice the rule's spacing and must fail |
 | `make eco1-handoff-compare`, `eco1-image` | release 1.1's hand-off views against release 1.0's (`ECO1_HANDOFF_OLD`, by default `build/handoff`): LEF and pin order byte for byte, and each Liberty arc that moved by 0.5 ps or more; the picture of the changed region |
