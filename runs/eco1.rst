@@ -335,8 +335,8 @@ eco1-6 and eco1-7: release 1.1 from a clean checkout
 ----------------------------------------------------
 
 A clean clone of commit 7a41af4 ran ``make eco1-signoff ECO1_SIGNOFF_ARGS=--record`` at the Makefile's 12 threads
-from 22:32:46. Beside it ran only eco1-4 and eco1-5 (3 threads each, 22:35 to 00:25) and short reading sessions.
-Release 1.0's layout took 3 h 37 min 33 s to its GDS (synthesis 4 min; detailed route 2 h 32 min 08 s, 34.6 GB
+from 22:32:46. Beside it ran only eco1-4 and eco1-5 (3 threads each, 22:35 to 00:18) and short reading sessions;
+nothing ran beside eco1-7. Release 1.0's layout took 3 h 37 min 33 s to its GDS (synthesis 4 min; detailed route 2 h 32 min 08 s, 34.6 GB
 peak, through 19,099, 2,593, 1,500, 70, 2, 2 and 0 markers, rel-7's sequence), and it is rel-7's:
 
 .. code-block:: text
@@ -376,11 +376,11 @@ are in :doc:`eco1-7-paths`.
    * - step of eco1-7
      - time
    * - edit with the clock keepouts, pin access, changed nets (``eco1_1_edit``)
-     - 2:00
+     - 1:59
    * - hold (``eco1_2_hold``)
      - 0:32
    * - global and detailed route of 536 nets (``eco1_3_route``; the router 12:02, 14.4 GB peak)
-     - 13:17
+     - 12:45
    * - release, filler and checks
      - 0:48
    * - finish stages: final report with extraction, GDS
