@@ -86,6 +86,11 @@ for net in ruled:
             for row in range(y1 // BIN, y2 // BIN + 1):
                 bins[(name, column, row)].append((net.getName(), rule.getName()) + shape)
 
+# How far around a shape the bins are searched: the largest rule spacing on its layer
+reach = collections.defaultdict(int)
+for (rule, layer), value in spacing.items():
+    reach[layer] = max(reach[layer], value)
+
 pairs = []
 measured = 0
 missing = []
@@ -102,9 +107,8 @@ for name in names:
     measured += 1
     seen = set()
     for layer, x1, y1, x2, y2 in shapes(net):
-        reach = max((value for (rule, on), value in spacing.items() if on == layer), default=0)
-        for column in range((x1 - reach) // BIN, (x2 + reach) // BIN + 1):
-            for row in range((y1 - reach) // BIN, (y2 + reach) // BIN + 1):
+        for column in range((x1 - reach[layer]) // BIN, (x2 + reach[layer]) // BIN + 1):
+            for row in range((y1 - reach[layer]) // BIN, (y2 + reach[layer]) // BIN + 1):
                 for other, rule, _, a1, b1, a2, b2 in bins.get((layer, column, row), ()):
                     key = (other, a1, b1, a2, b2, x1, y1, x2, y2)
                     if key in seen:
