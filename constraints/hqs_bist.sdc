@@ -12,7 +12,8 @@ if {[llength $bist_select] != 1} {
 set_case_analysis 0 [get_ports scan_en]
 # BIST mode: test mode is off, so the macros' chip enables and the reset synchronizers work normally.
 set_case_analysis 0 [get_ports test_mode]
-# BIST mode: BIST owns every macro (select 1, so QN is 0).
+# BIST mode: BIST owns every macro (select 1, so QN is 0). This holds only between the edges that start and end a
+# run; the select's own transitions are timed in func, where it is free.
 set_case_analysis 0 $bist_select
 
 source constraints/hqs_ports.sdc

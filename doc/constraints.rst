@@ -12,9 +12,9 @@ Liberty has them.
    * - file
      - contents
    * - ``constraints/hqs_func.sdc``
-     - functional mode: case analysis, then the shared files
+     - functional mode: case analysis on ``scan_en`` and ``test_mode``, then the shared files
    * - ``constraints/hqs_bist.sdc``
-     - BIST mode: as functional, with the BIST select held at 1
+     - BIST mode: as functional, with the BIST select also held at 1
    * - ``constraints/hqs_shift.sdc``
      - scan shift: ``clk`` at 10 ns, ``scan_en`` and ``test_mode`` held at 1
    * - ``constraints/hqs_flow.sdc``
@@ -109,7 +109,7 @@ Modes and case analysis
      - 1176
      - 0
      - 0
-     - 0
+     - free
    * - ``bist``
      - 1176
      - 0
@@ -122,7 +122,11 @@ Modes and case analysis
      - free
 
 The BIST select is the register ``u_mbist.bist_active_q``. Its flop has only a QN output, so the case analysis
-sits on QN with the opposite value.
+sits on QN with the opposite value. ``func`` leaves it free: it rises at the edge that starts a run and falls at the
+edge that ends it, and the next edge captures through the collar multiplexers of all 20 macros, the arbiter's
+grant enable, the front end's write enable and the tracker's ``cpl_ready``. Those single-cycle paths are timed in
+``func`` at the core period with extracted parasitics, beside the paths of both select values. ``bist`` holds the
+select at 1, which is true only between those two edges.
 
 The flow mode
 -------------

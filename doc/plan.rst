@@ -456,7 +456,7 @@ Modes
      - case analysis
    * - ``func``
      - ``clk`` 1.176 ns, ``pclk`` 10 ns
-     - ``scan_en`` 0, ``test_mode`` 0, BIST select register output 0
+     - ``scan_en`` 0, ``test_mode`` 0; the BIST select register is free
    * - ``bist``
      - as ``func``
      - ``scan_en`` 0, ``test_mode`` 0, BIST select register output 1
@@ -464,8 +464,9 @@ Modes
      - ``clk`` and ``pclk`` 10 ns
      - ``scan_en`` 1, ``test_mode`` 1
 
-The BIST select register (``bist_active_q`` in ``hqs_mbist``) drives every collar multiplexer. In ``func`` the
-collars' BIST inputs are therefore unused, and in ``bist`` the functional inputs of the macros are.
+The BIST select register (``bist_active_q`` in ``hqs_mbist``) drives every collar multiplexer. ``func`` times
+the paths of both of its values and the paths that start at the register itself, which it takes at the start and
+the end of every run. In ``bist`` the functional inputs of the macros are unused.
 
 Scan
 ----
