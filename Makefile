@@ -12,13 +12,13 @@ include $(sort $(wildcard mk/*.mk))
 # CI
 # Function checks on the RTL, beside the flow through global placement, the constraints on the placed database
 # in every mode, the floorplan and scan targets and the four-state check, then the scan-enable grouping test and
-# its selftest (a second or less), and release 1.1's lock, design and bench on the patched sources. CI places without timing and
+# its selftest (a second or less), and release 1.2's lock, design and bench on the patched sources. CI places without timing and
 # routability modes in a folder of its own: these checks read the floorplan, the chains and the constraints,
 # and timing figures come from the release flow.
 .PHONY: ci-flow
 ci:
 	$(MAKE) -j2 function-check ci-flow
-	$(MAKE) se-groups-test se-groups-selftest eco1-function-check
+	$(MAKE) se-groups-test se-groups-selftest eco2-function-check
 
 ci-flow:
 	$(MAKE) -j1 FLOW_WORK=build/ci/flow FLOW_QUICK=1 place early-check flow-check xprop

@@ -2,7 +2,9 @@
 # The ECO's gates and the nets that were routed again, over the region that they span with 5 um around it. Headless
 # save_image cannot highlight, so the picture is drawn from a copy in memory that keeps only the new gates, the
 # macros and the wires of the rerouted nets; nothing is written back.
+# HQS_IMAGE_CELLS: glob patterns of the new cells' names (default eco1_u_*, release 1.1's)
 read_db $::env(HQS_IMAGE_ODB)
+set cells [expr {[info exists ::env(HQS_IMAGE_CELLS)] ? $::env(HQS_IMAGE_CELLS) : {eco1_u_*}}]
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set rerouted [dict create]
@@ -16,7 +18,11 @@ foreach file $::env(HQS_IMAGE_NETS) {
 set xs {}
 set ys {}
 foreach inst [$block getInsts] {
-    if {[string match eco1_u_* [$inst getName]]} {
+    set new 0
+    foreach pattern $cells {
+        if {[string match $pattern [$inst getName]]} { set new 1 }
+    }
+    if {$new} {
         set bbox [$inst getBBox]
         lappend xs [$bbox xMin] [$bbox xMax]
         lappend ys [$bbox yMin] [$bbox yMax]

@@ -328,6 +328,56 @@ if {$step eq "timing"} {
             }
         }
     }
+
+    # BIST SELECT
+    # In func the BIST select register u_mbist.bist_active_q is free: the worst setup and hold slack of the paths
+    # that start at it, by the kind of endpoint (the macros' pins, the arbiter, the AXI front end, the tracker,
+    # anything else), in bist_select_MODE_CORNER.txt. The register and at least one path of each of the first four
+    # kinds must be found.
+    if {$mode eq "func"} {
+        set select [get_pins -quiet {u_mbist.bist_active*$*/CLK}]
+        if {[llength $select] != 1} {
+            error "the BIST select flop u_mbist.bist_active* is not found once"
+        }
+        set kinds {macro {} arbiter u_arbiter.* front u_axi_front.* tracker u_tracker.* other *}
+        set worst [dict create]
+        foreach delay {max min} {
+            foreach end [find_timing_paths -from $select -path_delay $delay -group_path_count 100000000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                set endpoint [get_property $end endpoint]
+                set pin [get_full_name $endpoint]
+                if {[[[sta::sta_to_db_inst [$endpoint instance]] getMaster] isBlock]} {
+                    set kind macro
+                } else {
+                    foreach {kind pattern} $kinds {
+                        if {[string match $pattern $pin]} break
+                    }
+                }
+                set slack [ps [sta::time_ui_sta [get_property $end slack]]]
+                set key [list $kind $delay]
+                if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+                    dict set worst $key [list $slack $pin]
+                }
+                dict incr worst [list $kind $delay count]
+            }
+        }
+        set report [open $out/bist_select_${mode}_$corner.txt w]
+        puts $report "# worst slack (ps) of the paths from [get_full_name $select], by endpoint kind: kind check endpoints slack endpoint"
+        foreach {kind pattern} $kinds {
+            foreach delay {max min} {
+                set check [expr {$delay eq "max" ? "setup" : "hold"}]
+                if {![dict exists $worst [list $kind $delay]]} {
+                    if {$kind ne "other"} {
+                        error "no $check path from the BIST select to the $kind"
+                    }
+                    continue
+                }
+                lassign [dict get $worst [list $kind $delay]] slack pin
+                puts $report [list $kind $check [dict get $worst [list $kind $delay count]] $slack $pin]
+            }
+        }
+        close $report
+    }
     fact end
     close $facts
     exit
