@@ -529,9 +529,10 @@ A pass goes as follows:
    valid, all 512 tags are free, the output stage is empty and no BIST runs. The tags in flight are not visible
    in a register, so a start that ends with PSLVERR is tried again later.
 #. Poll STATUS until ``[1]`` (busy) is clear. STATUS and the results are answered on the ``pclk`` side without
-   wait states.
-#. Read STATUS ``[3]`` (pass), BIST_FAIL and BIST_CYCLES. They give the last run that ended, read 0 after
-   ``rst_n`` until a run ends, and are not specified while a run is busy.
+   wait states. The read that first shows ``[1]`` clear already carries the run's ``[2]`` (done) and ``[3]``
+   (pass).
+#. Read BIST_FAIL and BIST_CYCLES. With STATUS ``[3]`` they give the last run that ended, read 0 after ``rst_n``
+   until a run ends, keep their values through ``presetn``, and are not specified while a run is busy.
 #. Write the descriptors again. At the end of a run all queues are cleared and disabled, credits are zero, and
    DESC_CTRL and both owner halves read zero. The first DESC_CTRL write of a queue after BIST adds its whole
    quota to the credit. The round-robin pointers are left as they were.

@@ -7,9 +7,10 @@ return the reservation credit of a dispatched packet. Descriptors, status and BI
 gives everything that is seen at the ports and registers. ``NUM_QUEUES`` (``NQ``) is 48, read from the ID register. The design
 behind it is given in the Design plan.
 
-This note describes release 1.1, an engineering change of release 1.0 in which a doorbell overrun stops its queue.
-What release 1.1 changed is marked "changed in release 1.1" with the behaviour of release 1.0 beside it, and
-everything else holds for both releases.
+This note describes release 1.2, which is release 1.1 with repairs of its BIST status, of register reads cut by a
+core reset and of the first read after the APB reset. Release 1.1 is an engineering change of release 1.0 in which
+a doorbell overrun stops its queue. What release 1.1 changed is marked "changed in release 1.1" with the behaviour
+of release 1.0 beside it, and everything else holds for every release.
 
 Ports
 -----
@@ -289,9 +290,11 @@ Changed in release 1.1: a QSTATUS write clears the overrun flag only when its ``
 doorbell index (section Overrun). In release 1.0 every QSTATUS write cleared it.
 
 STATUS ``[1]`` is set from the end of the BIST_CTRL write that starts a run until that run's results stand in
-BIST_FAIL and BIST_CYCLES. BIST_FAIL, BIST_CYCLES and STATUS ``[3]`` read 0 until a run has ended after the core's
-last reset, and then give the results of the last run that ended. While STATUS ``[1]`` is set their value is not
-specified. The owner word is not reset. It keeps its value through ``rst_n``, reads zero after BIST, and is
+BIST_FAIL and BIST_CYCLES. It clears at the ``pclk`` edge at which STATUS ``[2]`` and ``[3]``, BIST_FAIL and
+BIST_CYCLES take the run's results, so the first read that shows ``[1]`` clear shows that run's results.
+BIST_FAIL, BIST_CYCLES and STATUS ``[3]`` read 0 until a run has ended after the core's last reset, and then give
+the results of the last run that ended. While STATUS ``[1]`` is set their value is not specified. STATUS ``[3:1]``
+read 0 in every read in which ``[0]`` reads 0. The owner word is not reset. It keeps its value through ``rst_n``, reads zero after BIST, and is
 undefined after power-up until written.
 
 BIST
@@ -390,3 +393,6 @@ Each reset must be held low for at least 40 ns (four ``pclk`` periods).
   issued before the reset are free again afterwards.
 - ``presetn`` alone clears the APB slave and its side of the crossing, and ``apb_pready`` is low while it is held.
   A core access in flight is abandoned, and a write may or may not have taken effect. The core keeps dispatching.
+  STATUS and the copy of the BIST results that BIST_FAIL and BIST_CYCLES read are not cleared: they keep their
+  values, follow the core as before while ``presetn`` is held (a run that ends then is taken up), and a read in
+  the first cycle after ``presetn`` rises gives them as a read before it would.

@@ -250,6 +250,34 @@ rests on. Four variants of the new logic (``eco/variants/``: the refill branch w
 at 0, a clear that wins over the doorbell, a clear without the index compare) are sign-off faults that must fail
 the bench; each does. None of the sign-off draw's mutants lands on the new logic.
 
+Release 1.2
+-----------
+
+Release 1.2's bench is release 1.1's with ``eco/eco2/tb.patch``, applied by ``make eco2-sources`` after
+``eco/eco2/rtl.patch``. The ``bist`` run goes on after its BIST cases with the tests below (task ``run_status``),
+so the bench keeps twelve runs, about 21 s together. Before each BIST start the bench puts a ``pclk`` rising edge half a core period after a core rising edge, so every pass meets the crossings
+in the same way and the sweeps below repeat exactly.
+
+- STATUS after a run: three rounds of a good pass right after ``rst_n``, a failing pass (a stuck bit in packet
+  store bank 1, slice 6, BIST_FAIL bit 14) and a good pass, with polling from 5,000 cycles after the start plus 0,
+  1 or 2 ``pclk`` cycles, so that reads land on every ``pclk`` edge near the end of a pass. A read right after the
+  start write has ``[1:0]`` = 11; the first read with ``[1]`` clear is exactly 0xD or 0x5 for that pass, and
+  BIST_FAIL and BIST_CYCLES read right after it give that pass's results. The test fails if a pass ended before
+  its first poll.
+- STATUS across ``rst_n``: after a good pass, ``rst_n`` falls while STATUS is read back to back, one ``pclk``
+  cycle later in each round; the reads must go 0xD, 0x0, 0x1 with nothing else, and BIST_FAIL and BIST_CYCLES read
+  0 after it.
+- The first read after ``presetn``: STATUS, BIST_FAIL and BIST_CYCLES, each the first access after its own
+  ``presetn`` pulse of 40 to 80 ns with the read on the bus as ``presetn`` rises, give the last pass's results.
+- An OWNER_LO read cut by ``rst_n`` 8 to 20 core cycles after its setup phase, in two ``pclk`` phases (26 reads):
+  each ends with the written word or with PSLVERR, at least one ends without PSLVERR, and a later read gives the
+  word.
+
+On release 1.1's RTL with this bench every part of these tests fails, each in a run of its own.
+Five variants of the change (``eco/eco2/variants/``: STATUS ``[1]`` from the synchronized busy flag alone, STATUS
+``[3:2]`` unmasked while the core is seen in reset, the response gate and the BIST result gate opened by the core's
+reset, the result copy cleared by ``presetn``) are sign-off faults that must fail the bench.
+
 Surviving mutants
 -----------------
 
