@@ -152,7 +152,11 @@ proc slack_at {iterm} {
 set added {}
 set removed {}
 set changed [dict create]
-proc mark {net} { dict set ::changed [$net getName] $net }
+# A net that gained or lost a pin is routed again; the supply nets are the grid's special wires and stay.
+proc mark {net} {
+    if {[$net getSigType] in {POWER GROUND}} return
+    dict set ::changed [$net getName] $net
+}
 
 # A gate takes its output net's name with u_ in front, since a Verilog module may not use one name twice.
 proc add_gate {master name location} {
