@@ -403,6 +403,28 @@ if {$clock_driver ne "port" || $clock_polarity} {
 move_load [$done findITerm CLK] $core_clock
 puts "eco2: done moves to [$core_clock getName]"
 
+# done's scan successor stays behind the BIST result gate, whose branch of the tree arrives later than the ungated
+# leaf, so the scan link from done's QN missed hold by 9.3 ps at FF in every mode (run eco2-2). The link takes a chain
+# of three more buffers of the slowest flavour at the successor's scan input; done's other loads are as before.
+set hold_buffers 3
+set links {}
+foreach load [gate_loads [[$done findITerm QN] getNet]] {
+    set iterm [lindex $load 0]
+    if {[[$iterm getMTerm] getName] eq "SI"} { lappend links $iterm }
+}
+if {[llength $links] != 1} { error "eco2: done's QN reaches [llength $links] scan inputs" }
+set link [lindex $links 0]
+set source [$link getNet]
+for {set stage 1} {$stage <= $hold_buffers} {incr stage} {
+    set delay [add_gate $buffer_cell "eco2_done_scan_$stage" [place_of [list $link]]]
+    set delayed [add_net "eco2_done_scan_$stage"]
+    connect $delay A $source
+    connect $delay Y $delayed
+    set source $delayed
+}
+move_load $link $source
+puts "eco2: done's scan link to [pin_name $link] through $hold_buffers buffers"
+
 # RESULT COPY
 # The pclk copy of the BIST results is cleared by ~core_up alone, no longer by the APB reset: the OR2 that joined
 # them becomes a buffer of the synchronizer's QN (~core_up).

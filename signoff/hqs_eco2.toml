@@ -17,14 +17,15 @@ reason = "release 1.2 adds gates and a register to release 1.1's routed database
 
 # ECO SIZE
 # From flow/eco2_edit.tcl: an inverter for the response gate's enable in place of its NAND2, an inverter for the BIST
-# result gate's enable, a NAND2 and an AND2 for done, a buffer for the result copy's clear, the p_busy register with
+# result gate's enable, a NAND2 and an AND2 for done and three buffers on its scan link, a buffer for the result
+# copy's clear, the p_busy register with
 # an inverter, an OR2 and an AOI21, and an AO21 and two OR2 for STATUS [3:1]. 127 nets gained or lost a pin or were
 # freed beside the three changed clock nets' wires or p_busy's pins, and 11 more passed over a new gate's pins: 138
 # nets routed again in run eco2-1; the goal allows two more.
 [[goal]]
 figure = "cells_added"
-min = 12
-max = 12
+min = 15
+max = 15
 
 [[goal]]
 figure = "cells_removed"
@@ -37,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 140
+max = 145
 
 # MODES
 [[mode]]
