@@ -76,6 +76,23 @@ release 1.0's views (``make eco1-handoff-compare``):
   port budget.
 - The register map's QSTATUS row says that a write clears the flag only with the current doorbell index.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with four repairs, built as an ECO on release 1.1's routed database (``runs/eco2.rst``):
+
+- STATUS ``[1]`` clears at the ``pclk`` edge at which STATUS ``[3:2]``, BIST_FAIL and BIST_CYCLES take the run's
+  results, so the read that first shows ``[1]`` clear carries that run's pass bit. A driver that polled STATUS and
+  then read it once more, to be safe under release 1.1, still works.
+- STATUS ``[3:1]`` read 0 in every read in which ``[0]`` reads 0.
+- A register read in flight when ``rst_n`` is applied ends with its data or with PSLVERR, never with cleared data.
+- ``presetn`` alone no longer clears STATUS, BIST_FAIL and BIST_CYCLES; they keep the last run's results, which a
+  read in the first cycle after ``presetn`` gives. ``rst_n`` still clears them, and at power-up ``rst_n`` must be
+  applied, as it must for the rest of the core.
+
+The ``func`` SDC of the hand-off views leaves the BIST select free (Constraints, section Modes and case analysis);
+it changes no port budget.
+
 Hand-off views
 --------------
 

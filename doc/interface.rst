@@ -383,7 +383,8 @@ Both reset pins are asynchronous and may fall at any time. A reset is applied at
 after the pin falls, or the fourth when the fall meets the sampling window of an edge. The domain runs again from
 the fifth edge after the pin rises, or the sixth, so ready outputs rise at that edge at the earliest. Transfers
 accepted before the reset is applied are lost with the domain's state. Both clocks must run while a reset is held.
-Each reset must be held low for at least 40 ns (four ``pclk`` periods).
+Each reset must be held low for at least 40 ns (four ``pclk`` periods). At power-up both resets must be applied:
+STATUS and the BIST results are cleared by ``rst_n`` alone.
 
 - ``rst_n`` alone clears all core state: queues, credits, enables, tags, the output stage, the completion queue,
   CPL_ERR and the BIST results. ``dsp_valid`` falls, and ``axi_awready``, ``axi_wready`` and ``cpl_ready`` are low

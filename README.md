@@ -109,7 +109,7 @@ installed by `.ci/run` from Debian where missing).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants, beside the flow through a quick global placement (no timing or routability modes, in `build/ci`), `signoff run --early` on it, the floorplan and scan check and the four-state check, then the scan-enable grouping test and release 1.1's lock, design and bench |
+| `make ci` | the test command: lock, design, bench, coverage and mutants, beside the flow through a quick global placement (no timing or routability modes, in `build/ci`), `signoff run --early` on it, the floorplan and scan check and the four-state check, then the scan-enable grouping test and release 1.2's lock, design and bench |
 | `make se-groups-test`, `se-groups-selftest` | the scan-enable leaf grouping of `flow/scan_stitch.tcl` on made-up flops (every flop in one group, none over the limit, bands along the longer side, the same groups in any input order); the selftest doubles the procedure's limit, and halves across the shorter side, and each must fail |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, each restarting from the stage that changed, on the frozen outline and on the 12 threads that the Makefile pins (`THREADS`) |
 | `make layout` | the release layout: the flow through detailed route and filler, the flavor-swap round on the routed database (no cell moves, no wire; run again when the content of its inputs or margins changes), then filler, the final report (without the ORFS metrics and drop analysis, which the sign-off run repeats) and the GDS |
@@ -130,6 +130,9 @@ installed by `.ci/run` from Debian where missing).
 | `make eco1-sources`, `eco1-sim`, `eco1-function-check` | the patches in `eco/` applied to copies of `rtl/`, `tb/`, `model/` and `doc/registers.csv` in `build/eco1/src`, with the test cases generated again from the patched model; the 1.1 bench outside sign-off; 1.1's lock, design and bench under sign-off (in `make ci`) |
 | `make eco1-ndr-spacing`, `eco1-ndr-spacing-selftest` | the nets that the ECO routed again against the clock tree's wires in its final database (`flow/ndr_spacing.py`): from M3 up each keeps the tree's non-default spacing, and everywhere the layer's own (part of `make eco1-signoff`); the selftest asks for twice the rule's spacing and must fail |
 | `make eco1-handoff-compare`, `eco1-image` | release 1.1's hand-off views against release 1.0's (`ECO1_HANDOFF_OLD`, by default `build/handoff`): LEF and pin order byte for byte, and each Liberty arc that moved by 0.5 ps or more; the picture of the changed region |
+| `make eco2-signoff` | release 1.2 from a clean checkout: release 1.1's layout (`make eco1-layout`, which builds release 1.0's first), the ECO on its final database (`make eco2-layout`: the reset terms taken out of two clock-gate enables and of the result copy's clear, `done` moved to its ungated clock leaf, `p_busy` added on a `pclk` leaf and linked into scan chain 15, the STATUS masks, the signal nets beside the three changed clock nets freed so that the router keeps the clock rule from them, the rest held as in release 1.1, in `build/eco2/flow`), the patched RTL synthesised as the reference netlist (`make eco2-synth`), then `signoff run signoff/hqs_eco2.toml` with the own checks (the ECO's chain list for the scan simulation, the BIST select's paths in the layout report, the clock spacing of the rerouted nets) and the SPEF comparison; `ECO2_SIGNOFF_ARGS=--record` records its figures under `hqs-eco2` in `runs/signoff.csv` |
+| `make eco2-sources`, `eco2-sim`, `eco2-function-check` | release 1.1's patched copies with `eco/eco2/*.patch` applied in `build/eco2/src`; the 1.2 bench outside sign-off; 1.2's lock, design and bench under sign-off (in `make ci`) |
+| `make eco2-ndr-spacing`, `eco2-ndr-spacing-selftest`, `eco2-image` | as release 1.1's, on release 1.2's rerouted nets, with its rerouted clock nets also measured against every other net; the picture of the changed region |
 | `make readback-check`, `readback-selftest` | the router's first pass and its checker on a window of release 1.0's final database with the clock nets' non-default rules off (run readback-1); the selftest keeps the rules, then blocks a wire, and each must fail |
 
 ## Documents
