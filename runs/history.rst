@@ -92,3 +92,14 @@ first. The ECO scripts of c577208 and 9c8b01e mended all three. Run eco1-6 rebui
 clean checkout, with rel-7's final DEF and netlist, and run eco1-7 took it to SIGNOFF PASS hqs-eco1 (29 groups)
 with every own check, 1 h 01 min 20 s from release 1.0's final database: 170 cells added, none moved, 531 nets
 routed again, setup +17.3 ps, hold +8.2 ps, slew 0.2987 ns at SS.
+
+Release 1.2
+-----------
+
+Release 1.2 repairs release 1.1's BIST status order, register reads cut by the core reset, the first read after
+the APB reset, and the constraints that held the BIST select constant in ``func`` (``runs/eco2.rst``). It is an ECO
+on release 1.1's final database, which run r11-1 rebuilt from a clean checkout of 1b0dd63 (release 1.0's final DEF
+and netlist equal to rel-7's). Run eco2-1 stopped on a listing fault of the edit, and run eco2-2's sign-off missed
+hold by 9.3 ps on the scan link of the register that had moved to the ungated clock; run eco2-3 took release 1.2
+to SIGNOFF PASS hqs-eco2 (29 groups) with every own check: 15 cells added, one removed, none moved, 136 nets routed
+again, setup +17.3 ps, hold +8.2 ps, slew 0.2987 ns at SS, the BIST select's paths +68.7 ps at SS.

@@ -346,3 +346,47 @@ router's, and DRC is not run until a GDS exists.
      - 0 router violations; DRC and LVS pass
      - 66,818 cells, 8,749 um2 of cells; 170 added, 0 moved, 531 nets routed again
      - :doc:`eco1`
+   * - r11-1
+     - clean clone of 1b0dd63, ``make eco1-layout``, 12 threads, with short checks of 1 to 3 threads beside it
+     - release 1.0's layout in 4 h 14 min 53 s (final DEF and netlist equal to rel-7's, netlist SHA-1
+       8bc8368d34a0), then release 1.1's ECO layout in 22 min 48 s
+     - 
+     - 
+     - 
+     - 0 at global route
+     - 0 router violations
+     - 66,818 cells (release 1.1)
+     - :doc:`eco2`
+   * - eco2-1
+     - the same clone at 90b8113, ``make -o layout eco2-layout``, 12 threads
+     - stopped after the ECO route: the supply nets of the removed NAND2 were listed as changed nets
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations
+     - 12 cells added, 1 removed
+     - :doc:`eco2`
+   * - eco2-2
+     - the same clone at 24c4504, ``make -o layout eco2-layout``, then ``make eco2-signoff``, 12 threads
+     - sign-off FAIL in ``slack`` alone: hold -9.3 ps at FF on the scan link from ``done`` to ``fail[12]``;
+       stopped when eco2-3's sign-off began
+     - +17.3 (SS, func, extracted)
+     - 0
+     - -9.3 ps at FF
+     - 
+     - 0 router violations
+     - 12 cells added, 1 removed
+     - :doc:`eco2`
+   * - eco2-3
+     - a clone of 78300a2 on r11-1's release 1.1 database, ``make eco2-layout`` and ``make eco2-signoff
+       ECO2_SIGNOFF_ARGS=--record``, 12 threads
+     - release 1.2: SIGNOFF PASS hqs-eco2 (29 groups) with the own checks, NDR SPACING PASS and SPEF SAME PASS;
+       ECO layout 20 min 31 s, sign-off 38 min 47 s
+     - +17.3 (SS, func, extracted)
+     - 0
+     - +8.2 ps at FF
+     - 
+     - 0 router violations; DRC and LVS pass
+     - 66,832 cells; 15 added, 1 removed, 0 moved, 136 nets routed again
+     - :doc:`eco2`

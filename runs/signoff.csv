@@ -33,3 +33,21 @@ hqs-eco1,setup_slack_ns,0.017273
 hqs-eco1,synth_cells,56251
 hqs-eco1,timed_endpoints,55031
 hqs-eco1,wire_length_um,755704
+hqs-eco2,bench_bist_cycles,5179
+hqs-eco2,bench_dispatch_mpps,425.17
+hqs-eco2,bench_overrun_window_cycles,4
+hqs-eco2,bench_push_mpps,425.17
+hqs-eco2,cell_area_um2,8749.98
+hqs-eco2,core_area_um2,47038.6
+hqs-eco2,die_area_um2,48372.9
+hqs-eco2,excepted_endpoints,9668
+hqs-eco2,exceptions,15
+hqs-eco2,hold_slack_ns,0.008208
+hqs-eco2,max_delays_ns,1.176
+hqs-eco2,multicycles,3
+hqs-eco2,period_ns,1.176
+hqs-eco2,power_mw,70.7243
+hqs-eco2,setup_slack_ns,0.017253
+hqs-eco2,synth_cells,57310
+hqs-eco2,timed_endpoints,55085
+hqs-eco2,wire_length_um,755853

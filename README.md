@@ -16,6 +16,13 @@ from a clean checkout, `make eco1-signoff` rebuilt release 1.0's layout exactly 
 and netlist as rel-7) and, in run eco1-7, took its final database to SIGNOFF PASS (`signoff/hqs_eco1.toml`, 29
 groups) with every own check in 1 h 01 min 20 s, adding 170 cells and moving none. Its first build (run eco1-3,
 commit cf8ceaa) is superseded: it left rerouted nets under the clock tree's spacing and lost 13 ps of slew margin.
+Release 1.2 is an ECO of release 1.1's routed database that repairs the BIST status order, register reads cut by
+the core reset and the first read after the APB reset, and times the BIST select at the core period in `func`
+(section Release 1.2): run eco2-3 took it to SIGNOFF PASS (`signoff/hqs_eco2.toml`, 29 groups) with every own
+check, adding 15 cells, removing one and moving none. Release 1.1's sign-off and its checks (`make eco1-signoff`,
+`eco1-function-check`, `eco1-ndr-spacing`, `eco1-handoff-compare`, `signoff/hqs_eco1.toml` with
+`eco/variants/`) run at commit 1b0dd63; release 1.2 builds on release 1.1's layout (`make eco1-layout`,
+`eco/*.patch`) and no longer needs them, and CI runs release 1.2's checks in their place.
 
 ## Targets
 
@@ -73,9 +80,44 @@ run eco1-6 had built), against release 1.0's from rel-7.
 | ECO part | 1 h 30 min from release 1.0's final database | 1 h 01 min 20 s at 12 threads | | met |
 | build from a clean checkout | one make target | `make eco1-signoff`: release 1.0's layout 3 h 37 min 33 s (eco1-6), then the ECO part; the clone was moved from 7a41af4 to 9c8b01e when its ECO began, and make found the layout up to date | | met, stated |
 
+### Release 1.2
+
+Release 1.2 adds 15 cells to release 1.1's routed database and removes one (`runs/eco2.rst`). Every figure below
+is from run eco2-3 (commit 78300a2, `make eco2-signoff ECO2_SIGNOFF_ARGS=--record` on the release 1.1 database
+that run r11-1 rebuilt from a clean checkout of 1b0dd63), against release 1.1's from eco1-7.
+
+| target | limit | release 1.2 | release 1.1 | state |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS in func, bist and shift at SS, TT and FF | SIGNOFF PASS, 29 groups (frozen, goals and the five variants of the change among them; lock N/A in the clone, which has no lock folder beside it, and PASS in the working tree) | SIGNOFF PASS, 29 groups | met |
+| STATUS order, reads cut by `rst_n`, first read after `presetn` | Interface specification, APB registers and Resets | the bench's `run_status` passes, in RTL and in the sign-off gate simulation of the routed netlist | each part of `run_status` fails | met |
+| BIST select timed at the core period | every mode signs off; `func` leaves the select free | worst from `bist_active_q` at SS: +68.7 ps to the macros' pins, +425.1 to the grant enable, +315.1 to the front end, +274.2 to the tracker; hold at FF at least +30.1 ps | not timed in sign-off | met, 68.7 ps of margin |
+| ECO size (goals) | 15 cells added, 1 removed, none moved, at most 145 nets routed again | 15 added, 1 removed, 0 moved or resized; 136 nets routed again (three clock nets among them, and the signal nets beside their old wires) | 170 added, 531 nets | met |
+| frozen | ports, pins, pin order, outline of release 1.1 | unchanged; the clock tree gains `p_busy` and moves `done`, so it is judged by the goals and the clock checks | | met |
+| setup at SS | 1.176 ns | +17.3 ps in func and bist, +290.3 in shift | +17.3, +290.9 | met, margin kept |
+| hold at FF | 8 ps uncertainty | +8.2 ps in every mode | +8.2 | met, margin kept |
+| slew, capacitance | 0.32 ns, 23.04 fF | 0.2987 ns at SS (0.2861, 0.2908 at TT, FF), 10.05 fF | the same | met |
+| port-register skew, clock-pin slew | 58.8 ps, 60 ps | 47.2 ps, 46.37 ps | the same | met |
+| clock tree's spacing | every rerouted net keeps the tree's rule from M3 up, the rerouted clock nets from every net | 0 pairs under it on any layer (143 nets measured) | 0 from M3 up | met |
+| static IR drop, power | 2% per rail; none | 1.759% VSS; 70.72 mW | the same | met |
+| scan | 16 chains, at most 700 flops | 16 chains flushed on the routed netlist with the ECO's chain list; chain 15 has 129 flops with `p_busy` | 128 | met |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.35% lines, 98.42% branches; 100% of both draws | 99.24%, 99.05%; 100% | met |
+| own checks | pass | four-state, BIST 20 of 20 in 5,178 to 5,179 cycles, latency 3, layout report (55.61% with halos, SLVT 7.77%), read routes, every hand-off check, SPEF SAME | pass | met |
+| ECO part | 1 h 30 min from release 1.1's final database | 20 min 31 s layout (with eco2-2's sign-off beside it) and 38 min 47 s sign-off at 12 threads; the reference synthesis (about 4.5 min) ran earlier from the same sources | 1 h 01 min 20 s | met |
+
 Runs and their records are in `runs/`, and the history of the releases in `runs/history.rst`.
 
 **Open:**
+- Release 1.2: the `if (rst)` branches of the response registers and of the BIST results act only when the core
+  reset falls in the cycle that opens their clock gate; no bench run reaches them (uncovered branches). They keep
+  release 1.1's D logic in the ECO.
+- Release 1.2's hand-off views were built and read back, but not compared with release 1.1's, which were not
+  rebuilt on this machine (`make eco2-handoff-compare` needs them).
+- Release 1.2's build ran in pieces: r11-1 built release 1.0 and 1.1 from 1b0dd63; the ECO layout and sign-off of
+  eco2-3 ran in a second clone of 78300a2 on r11-1's release 1.1 database, and its reference netlist came from
+  eco2-2's synthesis of the same sources. `make eco2-signoff` was not run as one command from a clean checkout.
+- At HEAD `constraints/hqs_func.sdc` leaves the BIST select free, so release 1.0's and 1.1's sign-off
+  configurations, whose crossing entries still say that the select is held constant, judge those releases only at
+  their commits.
 - The 5 h held with 42 min to spare on the day of rel-7, but this machine's speed varies by stage and hour
   (synthesis ran 58% and 54% slower than in rel-5 in rel-6 and rel-7, detailed route 6% faster in rel-7). Detailed
   route is about 2 h 30 min to 2 h 40 min of the chain, and shortening it moves the layout.
