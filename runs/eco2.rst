@@ -180,7 +180,8 @@ The BIST select's paths in ``func`` on the extracted layout (``make layout-repor
      - +68.7 (a queue's slot gate enable)
      - +30.1 (a collar's scan input)
 
-So the select meets the core period in ``func`` with 68.7 ps to spare at SS. Its paths had been closed by the
+The worst path of each mode and check is in :doc:`eco2-3-paths`. The select meets the core period in ``func``
+with 68.7 ps to spare at SS. Its paths had been closed by the
 flow's own SDC, which leaves the select free; sign-off now reads them.
 
 What is left
