@@ -658,10 +658,12 @@ foreach inst $new_insts {
 # flow/eco_hold_wires.py frees the nets that pass within 0.04 um of a new gate's pins on M1 or M2, for the gates
 # that its --pins-of names (eco2_u_*). The new register keeps its synthesis name, so the same rule is applied to its
 # pins here: such a net loses its wires and is routed again, and a clock net there stops the script.
-# The router keeps only a layer's own spacing from a held (special) wire, while a clock net's rule asks for twice
-# that. So a signal net with a shape on M2 or above within the rule's spacing and 0.1 um of a changed clock net's
-# old wires, on the same layer, is routed again with it, and the router keeps the rule from it. flow/ndr_spacing.py
-# measures the result.
+# The router keeps only a layer's own spacing from a held (special) wire, while a clock net with a non-default rule
+# asks for twice that. So a signal net with a shape on M2 or above within the changed clock net's spacing (the
+# rule's, or the layer's for a net without one) and 0.1 um of its old wires, on the same layer, is routed again with
+# it. The three clock nets that this change routes again are leaves, which carry no rule in this tree, so the 95
+# signal nets that this frees beside them (run eco2-3) keep the layer's spacing from them, as the held wires would
+# have: the freeing is needed only for a changed clock net with a rule. flow/ndr_spacing.py measures the result.
 set pin_boxes {}
 foreach iterm [$p_busy getITerms] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
@@ -687,11 +689,9 @@ set routing_layers {}
 foreach layer [$tech getLayers] {
     if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2} { lappend routing_layers [$layer getName] }
 }
-set clock_nets {}
 set clock_reach [dict create]
 dict for {name net} $changed {
     if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
-    lappend clock_nets $net
     set rule [$net getNonDefaultRule]
     foreach layer_name $routing_layers {
         set layer [$tech findLayer $layer_name]

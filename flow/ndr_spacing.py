@@ -5,8 +5,6 @@ via enclosures, against the shapes of every net with a non-default rule on the s
 than the rule's spacing on that layer is a shortfall. Shortfalls from --from-level (a routing level, 3 = M3) up
 fail the check; those below it are listed, since the cells' pins are reached on M1 and M2, where the tree's wires
 taper to the layer's own rule at their sinks. A pair closer than the layer's own spacing fails on every layer.
-A listed net that has a rule itself (a clock net that the ECO routed again) is measured against every other net's
-shapes with its own rule's spacing, under the same levels.
 
 usage: openroad -python -exit flow/ndr_spacing.py --odb DB --nets LIST [LIST ...] [--from-level N] [--report FILE]
        [--rule-scale F] [--allow-missing]
@@ -96,17 +94,12 @@ for (rule, layer), value in spacing.items():
 pairs = []
 measured = 0
 missing = []
-ruled_listed = []
 for name in names:
     net = block.findNet(name)
     if net is None:
         missing.append(name)
         continue
     if net.getNonDefaultRule() is not None:
-        if net.getWire() is None:
-            missing.append(name)
-        else:
-            ruled_listed.append(net)
         continue
     if net.getWire() is None:
         missing.append(name)
@@ -127,46 +120,12 @@ for name in names:
                     if gap < spacing[(rule, layer)]:
                         run = max(min(x2, a2) - max(x1, a1), min(y2, b2) - max(y1, b1), 0)
                         pairs.append((layer, gap, spacing[(rule, layer)], run, name, other, (x1, y1, x2, y2)))
-# A listed net that has a rule (a clock net routed again) is measured against the shapes of every other net, with
-# its own rule's spacing.
-if ruled_listed:
-    listed_bins = collections.defaultdict(list)
-    for net in ruled_listed:
-        rule = net.getNonDefaultRule()
-        for shape in shapes(net):
-            name, x1, y1, x2, y2 = shape
-            gap = spacing.get((rule.getName(), name), layers[name].getSpacing())
-            for column in range((x1 - gap) // BIN, (x2 + gap) // BIN + 1):
-                for row in range((y1 - gap) // BIN, (y2 + gap) // BIN + 1):
-                    listed_bins[(name, column, row)].append((net.getName(), gap) + shape)
-    seen = set()
-    for other in block.getNets():
-        if other.getWire() is None or other.getSigType() in ("POWER", "GROUND"):
-            continue
-        for layer, a1, b1, a2, b2 in shapes(other):
-            for column in range(a1 // BIN, a2 // BIN + 1):
-                for row in range(b1 // BIN, b2 // BIN + 1):
-                    for name, rule_gap, _, x1, y1, x2, y2 in listed_bins.get((layer, column, row), ()):
-                        if name == other.getName():
-                            continue
-                        key = (name, other.getName(), a1, b1, a2, b2, x1, y1, x2, y2)
-                        if key in seen:
-                            continue
-                        seen.add(key)
-                        gap_x = max(a1 - x2, x1 - a2, 0)
-                        gap_y = max(b1 - y2, y1 - b2, 0)
-                        gap = max(gap_x, gap_y) if min(gap_x, gap_y) == 0 else (gap_x ** 2 + gap_y ** 2) ** 0.5
-                        if gap < rule_gap:
-                            run = max(min(x2, a2) - max(x1, a1), min(y2, b2) - max(y1, b1), 0)
-                            pairs.append((layer, gap, rule_gap, run, name, other.getName(), (x1, y1, x2, y2)))
-    measured += len(ruled_listed)
 if missing and not args.allow_missing:
     sys.exit(f"ndr-spacing: {len(missing)} listed nets are missing or have no wire, first {missing[:5]}")
 
 failing = [p for p in pairs if layers[p[0]].getRoutingLevel() >= args.from_level or p[1] < layers[p[0]].getSpacing()]
 lines = [f"database {args.odb}",
          f"{measured} routed nets measured against {len(ruled)} nets with a non-default rule"
-         + (f", {len(ruled_listed)} of them with a rule themselves and measured against every net" if ruled_listed else "")
          + (f", {len(missing)} listed nets missing or without wire" if missing else ""),
          f"the rules' spacing times {args.rule_scale:g}" if args.rule_scale != 1 else "the rules' spacing",
          f"shortfalls fail from routing level {args.from_level} up, and below the layer's own spacing everywhere"]

@@ -128,8 +128,8 @@ eco2-xprop:
 	tests/xprop/run.sh $(ECO2_SYNTH)/results/asap7/hqs/base/1_2_yosys.v $(ECO2)/xprop/run
 
 # NDR SPACING
-# As release 1.1's (mk/eco1.mk), on the nets that release 1.2's ECO routed again. Its clock nets that were routed
-# again are measured against every other net too.
+# As release 1.1's (mk/eco1.mk), on the nets that release 1.2's ECO routed again. The three clock nets among them
+# are leaves of the tree, which carry no non-default rule, so they are measured as the other rerouted nets are.
 ECO2_NDR = openroad -python -exit -threads 1 flow/ndr_spacing.py --odb $(ECO2_RESULTS)/6_final.odb \
 	--nets $(ECO2_RESULTS)/eco2_changed_nets.txt $(ECO2_RESULTS)/eco2_freed_nets.txt
 eco2-ndr-spacing:
