@@ -87,20 +87,22 @@ inverters; where the synthesized structure is not the expected one it stops. On 
   chain 15 has 129 flops; the chain list of the ECO (``hqs_scan_chains.csv`` in its results) counts one more
   inversion for every later stage.
 - 15 cells added, one removed (the NAND2), none moved; 129 nets lost their wires: those that gained or lost a pin,
-  three clock nets among them (the two leaves and the result gate's ``clknet_2_0__leaf_u_mbist.result_gclk``), the
-  2 nets beside ``p_busy``'s pins and 95 signal nets beside the three clock nets' old wires (section Clock nets).
+  three clock leaves among them (``clknet_leaf_15_clk_regs``, ``clknet_1_1__leaf_pclk_regs`` and the result gate's
+  ``clknet_2_0__leaf_u_mbist.result_gclk``), the 2 nets beside ``p_busy``'s pins and 95 signal nets beside the
+  three clock nets' old wires (section Clock nets).
   The hold step freed 14 more over the new gates' pins; 67,840 nets were held as 1,495,031 fixed shapes.
 
 Clock nets
 ----------
 
 A new sink needs its clock net routed again. The router keeps only a layer's own spacing from a held (special)
-wire, while the clock tree's rule asks for twice that on every layer, so a clock net routed among held nets could
-end up at single spacing from them. The edit therefore frees every signal net with a shape on M2 or above within
-the rule's spacing and 0.1 um of a changed clock net's old wires, so that those nets are routed with the clock
-nets and the router applies the rule between them. ``flow/ndr_spacing.py`` now also measures a rerouted net that
-carries a rule against every other net: in eco2-3, 143 rerouted nets (the three clock nets among them) gave 0
-shape pairs under the rule's spacing on any layer (NDR SPACING PASS).
+wire, while a clock net with the tree's non-default rule asks for twice that, so the edit also frees every signal
+net with a shape on M2 or above within the changed clock net's spacing and 0.1 um of its old wires, to route it
+with the clock net. The three clock nets of this change are leaves without a rule (648 of the tree's 1,837 clock
+nets carry one), so they keep the layer's spacing as before, and the 95 signal nets freed beside them were routed
+again without need. ``flow/ndr_spacing.py`` measured the 143 rerouted nets,
+the three leaves among them, against the 648 nets with the rule: 0 shape pairs under the rule's spacing on any
+layer (NDR SPACING PASS); with twice the rule's spacing it fails (107 pairs), as its selftest asks.
 
 Runs
 ----

@@ -97,7 +97,7 @@ that run r11-1 rebuilt from a clean checkout of 1b0dd63), against release 1.1's 
 | hold at FF | 8 ps uncertainty | +8.2 ps in every mode | +8.2 | met, margin kept |
 | slew, capacitance | 0.32 ns, 23.04 fF | 0.2987 ns at SS (0.2861, 0.2908 at TT, FF), 10.05 fF | the same | met |
 | port-register skew, clock-pin slew | 58.8 ps, 60 ps | 47.2 ps, 46.37 ps | the same | met |
-| clock tree's spacing | every rerouted net keeps the tree's rule from M3 up, the rerouted clock nets from every net | 0 pairs under it on any layer (143 nets measured) | 0 from M3 up | met |
+| clock tree's spacing | every rerouted net keeps the tree's rule from M3 up | 0 pairs under it on any layer (143 rerouted nets, the three clock leaves among them, against the 648 nets with the rule; the leaves carry no rule themselves) | 0 from M3 up | met |
 | static IR drop, power | 2% per rail; none | 1.759% VSS; 70.72 mW | the same | met |
 | scan | 16 chains, at most 700 flops | 16 chains flushed on the routed netlist with the ECO's chain list; chain 15 has 129 flops with `p_busy` | 128 | met |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.35% lines, 98.42% branches; 100% of both draws | 99.24%, 99.05%; 100% | met |
@@ -110,6 +110,14 @@ Runs and their records are in `runs/`, and the history of the releases in `runs/
 - Release 1.2: the `if (rst)` branches of the response registers and of the BIST results act only when the core
   reset falls in the cycle that opens their clock gate; no bench run reaches them (uncovered branches). They keep
   release 1.1's D logic in the ECO.
+- Release 1.2's edit freed 95 signal nets beside the three changed clock nets so that the router would keep a clock
+  rule from them, but those nets are tree leaves without a non-default rule, so the freeing was not needed there;
+  it rerouted 95 nets more than the change required (136 in all). The edit script at HEAD differs from eco2-3's
+  (78300a2) in comments and one unused list only, and its edit step on release 1.1's database gives eco2-3's log,
+  changed nets and chain list exactly.
+- The ECO scripts of release 1.2 repeat release 1.1's (`flow/eco2_edit.tcl`'s procedures, `flow/eco2_route.tcl`,
+  `flow/eco2_fill.tcl`, the sign-off recipe of `mk/eco2.mk`, the lock and legalize block of `flow/eco.tcl`): the
+  release 1.1 files are inputs of its layout digest, so sharing them would rebuild release 1.1.
 - Release 1.2's hand-off views were built and read back, but not compared with release 1.1's, which were not
   rebuilt on this machine (`make eco2-handoff-compare` needs them).
 - Release 1.2's build ran in pieces: r11-1 built release 1.0 and 1.1 from 1b0dd63; the ECO layout and sign-off of
@@ -172,9 +180,9 @@ installed by `.ci/run` from Debian where missing).
 | `make eco1-sources`, `eco1-sim`, `eco1-function-check` | the patches in `eco/` applied to copies of `rtl/`, `tb/`, `model/` and `doc/registers.csv` in `build/eco1/src`, with the test cases generated again from the patched model; the 1.1 bench outside sign-off; 1.1's lock, design and bench under sign-off (in `make ci`) |
 | `make eco1-ndr-spacing`, `eco1-ndr-spacing-selftest` | the nets that the ECO routed again against the clock tree's wires in its final database (`flow/ndr_spacing.py`): from M3 up each keeps the tree's non-default spacing, and everywhere the layer's own (part of `make eco1-signoff`); the selftest asks for twice the rule's spacing and must fail |
 | `make eco1-handoff-compare`, `eco1-image` | release 1.1's hand-off views against release 1.0's (`ECO1_HANDOFF_OLD`, by default `build/handoff`): LEF and pin order byte for byte, and each Liberty arc that moved by 0.5 ps or more; the picture of the changed region |
-| `make eco2-signoff` | release 1.2 from a clean checkout: release 1.1's layout (`make eco1-layout`, which builds release 1.0's first), the ECO on its final database (`make eco2-layout`: the reset terms taken out of two clock-gate enables and of the result copy's clear, `done` moved to its ungated clock leaf, `p_busy` added on a `pclk` leaf and linked into scan chain 15, the STATUS masks, the signal nets beside the three changed clock nets freed so that the router keeps the clock rule from them, the rest held as in release 1.1, in `build/eco2/flow`), the patched RTL synthesised as the reference netlist (`make eco2-synth`), then `signoff run signoff/hqs_eco2.toml` with the own checks (the ECO's chain list for the scan simulation, the BIST select's paths in the layout report, the clock spacing of the rerouted nets) and the SPEF comparison; `ECO2_SIGNOFF_ARGS=--record` records its figures under `hqs-eco2` in `runs/signoff.csv` |
+| `make eco2-signoff` | release 1.2 from a clean checkout: release 1.1's layout (`make eco1-layout`, which builds release 1.0's first), the ECO on its final database (`make eco2-layout`: the reset terms taken out of two clock-gate enables and of the result copy's clear, `done` moved to its ungated clock leaf, `p_busy` added on a `pclk` leaf and linked into scan chain 15, the STATUS masks, the signal nets beside the three changed clock nets routed again with them (needed only for a clock net with a non-default rule; these three are leaves without one), the rest held as in release 1.1, in `build/eco2/flow`), the patched RTL synthesised as the reference netlist (`make eco2-synth`), then `signoff run signoff/hqs_eco2.toml` with the own checks (the ECO's chain list for the scan simulation, the BIST select's paths in the layout report, the clock spacing of the rerouted nets) and the SPEF comparison; `ECO2_SIGNOFF_ARGS=--record` records its figures under `hqs-eco2` in `runs/signoff.csv` |
 | `make eco2-sources`, `eco2-sim`, `eco2-function-check` | release 1.1's patched copies with `eco/eco2/*.patch` applied in `build/eco2/src`; the 1.2 bench outside sign-off; 1.2's lock, design and bench under sign-off (in `make ci`) |
-| `make eco2-ndr-spacing`, `eco2-ndr-spacing-selftest`, `eco2-image` | as release 1.1's, on release 1.2's rerouted nets, with its rerouted clock nets also measured against every other net; the picture of the changed region |
+| `make eco2-ndr-spacing`, `eco2-ndr-spacing-selftest`, `eco2-image` | as release 1.1's, on release 1.2's rerouted nets; the picture of the changed region |
 | `make readback-check`, `readback-selftest` | the router's first pass and its checker on a window of release 1.0's final database with the clock nets' non-default rules off (run readback-1); the selftest keeps the rules, then blocks a wire, and each must fail |
 
 ## Documents
