@@ -18,6 +18,20 @@ eco2-sources: eco1-sources
 eco2-sim: eco2-sources
 	$(MAKE) --no-print-directory sim SIM_DESIGN=eco/eco2/design.json SIM_DIR=$(ECO2_SIM_DIR)
 
+# A probe, not a test: release 1.2's bench with eco/eco2/probe/crossing.patch prints BIST_CYCLES after each pass,
+# a BIST_CTRL read with the core up and in reset, and the wait states of every APB transfer; tb/probe_summary.py
+# sums them up. The Interface specification's wait-state bound and the BIST_CYCLES value were read from it.
+ECO2_PROBE = $(ECO2)/probe
+.PHONY: eco2-probe
+eco2-probe: eco2-sources
+	rm -rf $(ECO2_PROBE)
+	mkdir -p $(ECO2_PROBE)
+	cp -r $(ECO2_SRC) $(ECO2_PROBE)/src
+	patch -s -p1 -d $(ECO2_PROBE)/src < eco/eco2/probe/crossing.patch
+	sed 's#$(ECO2_SRC)/#$(ECO2_PROBE)/src/#g' eco/eco2/design.json > $(ECO2_PROBE)/design.json
+	$(MAKE) --no-print-directory sim SIM_DESIGN=$(ECO2_PROBE)/design.json SIM_DIR=$(ECO2_PROBE)/sim
+	python3 tb/probe_summary.py $(ECO2_PROBE)/sim
+
 # REFERENCE NETLIST
 # The patched RTL through the release's own synthesis settings, for the equivalence check of the ECO's netlist.
 ECO2_SYNTH = $(ECO2)/synth

@@ -182,6 +182,7 @@ installed by `.ci/run` from Debian where missing).
 | `make eco1-handoff-compare`, `eco1-image` | release 1.1's hand-off views against release 1.0's (`ECO1_HANDOFF_OLD`, by default `build/handoff`): LEF and pin order byte for byte, and each Liberty arc that moved by 0.5 ps or more; the picture of the changed region |
 | `make eco2-signoff` | release 1.2 from a clean checkout: release 1.1's layout (`make eco1-layout`, which builds release 1.0's first), the ECO on its final database (`make eco2-layout`: the reset terms taken out of two clock-gate enables and of the result copy's clear, `done` moved to its ungated clock leaf, `p_busy` added on a `pclk` leaf and linked into scan chain 15, the STATUS masks, the signal nets beside the three changed clock nets routed again with them (needed only for a clock net with a non-default rule; these three are leaves without one), the rest held as in release 1.1, in `build/eco2/flow`), the patched RTL synthesised as the reference netlist (`make eco2-synth`), then `signoff run signoff/hqs_eco2.toml` with the own checks (the ECO's chain list for the scan simulation, the BIST select's paths in the layout report, the clock spacing of the rerouted nets) and the SPEF comparison; `ECO2_SIGNOFF_ARGS=--record` records its figures under `hqs-eco2` in `runs/signoff.csv` |
 | `make eco2-sources`, `eco2-sim`, `eco2-function-check` | release 1.1's patched copies with `eco/eco2/*.patch` applied in `build/eco2/src`; the 1.2 bench outside sign-off; 1.2's lock, design and bench under sign-off (in `make ci`) |
+| `make eco2-probe` | a probe, not a test: release 1.2's bench with `eco/eco2/probe/crossing.patch` prints BIST_CYCLES after each pass, a BIST_CTRL read with the core up and in reset, and the wait states of every APB transfer, and `tb/probe_summary.py` sums them up (run probe-1, `runs/probe-1.rst`) |
 | `make eco2-ndr-spacing`, `eco2-ndr-spacing-selftest`, `eco2-image` | as release 1.1's, on release 1.2's rerouted nets; the picture of the changed region |
 | `make readback-check`, `readback-selftest` | the router's first pass and its checker on a window of release 1.0's final database with the clock nets' non-default rules off (run readback-1); the selftest keeps the rules, then blocks a wire, and each must fail |
 
