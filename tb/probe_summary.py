@@ -12,7 +12,23 @@ import sys
 from pathlib import Path
 
 SETTLE = 100  # core cycles, about 12 pclk periods
-LOCAL = {0x000, 0x004, 0x014, 0x018}  # ID, STATUS, BIST_FAIL, BIST_CYCLES, answered on the pclk side
+NQ = 48       # NUM_QUEUES of the release
+
+
+def crossing(addr, write):
+    """True for an access that the register map sends to the core: CPL_ERR, BIST_CTRL writes, DESC_CTRL and the
+    owner halves, QSTATUS, and QCREDIT reads of a queue below NQ. Every other access, refused or not, is answered
+    on the pclk side."""
+    if addr & 3:
+        return False
+    queue = (addr >> 2) & 63
+    if 0x400 <= addr < 0x800:
+        return ((addr >> 2) & 3) != 1 and ((addr >> 4) & 63) < NQ
+    if 0x800 <= addr < 0x900:
+        return queue < NQ
+    if 0xA00 <= addr < 0xB00:
+        return not write and queue < NQ
+    return addr == 0x008 or (addr == 0x010 and write)
 
 WAIT = re.compile(r"^PROBE wait (\d+) addr ([0-9a-f]{3}) write ([01]) err ([01]) reset ([01]) cycle (\d+) "
                   r"since_rst (\d+) since_preset (\d+)$")
@@ -25,7 +41,7 @@ def main(folder):
     logs = sorted(Path(folder).glob("test=*.log"))
     if len(logs) != 12:
         sys.exit(f"expected 12 run logs in {folder}, found {len(logs)}")
-    steady = {"local": [], "crossing": []}
+    steady = {"pclk-side": [], "core-register": []}
     near = []
     registers = set()
     measured = set()
@@ -36,11 +52,10 @@ def main(folder):
                 continue
             if m := WAIT.match(line):
                 wait, addr, write, _err, reset, _cycle, since_rst, since_preset = m.groups()
-                addr = int(addr, 16)
-                local = addr in LOCAL or (addr == 0x010 and write == "0")
+                core = crossing(int(addr, 16), write == "1")
                 entry = (int(wait), log.name, line)
                 if reset == "0" and int(since_rst) > SETTLE and int(since_preset) > SETTLE:
-                    steady["local" if local else "crossing"].append(entry)
+                    steady["core-register" if core else "pclk-side"].append(entry)
                 else:
                     near.append(entry)
             elif m := CYCLES.match(line):
@@ -50,7 +65,7 @@ def main(folder):
                 reads.append(line)
             else:
                 sys.exit(f"{log.name}: unparsed probe line: {line}")
-    if not steady["local"] or not steady["crossing"] or not near:
+    if not steady["pclk-side"] or not steady["core-register"] or not near:
         sys.exit("a class of transfers has no probe line")
     if not registers or len(reads) != 3:
         sys.exit(f"BIST_CYCLES reads: {len(registers)} values, BIST_CTRL probe reads: {len(reads)} of 3")
@@ -58,7 +73,7 @@ def main(folder):
           f"the bench's count from the start write to done: {min(measured)} to {max(measured)}")
     for line in reads:
         print(line.removeprefix("PROBE "))
-    for kind in ("local", "crossing"):
+    for kind in ("pclk-side", "core-register"):
         worst = max(steady[kind])
         print(f"steady {kind} transfers: {len(steady[kind])}, most wait states {worst[0]} ({worst[1]}: "
               f"{worst[2].removeprefix('PROBE ')})")
