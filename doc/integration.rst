@@ -565,12 +565,13 @@ counted in CPL_ERR.
    * - figure
      - value
      - run
-   * - cycles of a pass, RTL testbench
-     - 5,172 (limit under 50,000)
-     - rel-7
-   * - cycles of a pass, routed netlist without delays
-     - 5,178 to 5,179, about 6.1 us at 850 MHz
-     - rel-7
+   * - BIST_CYCLES after a pass, release 1.2 RTL and routed netlist without delays
+     - 5,122 core cycles, about 6.0 us at 850 MHz
+     - probe-1 (RTL), eco2-3 (netlist)
+   * - core cycles from the start of the BIST_CTRL write to the STATUS read that shows the pass done, crossing and
+       polling included: release 1.2 RTL testbench, and routed netlist without delays
+     - 5,179 (limit under 50,000); 5,178 to 5,179 on the netlist
+     - eco2-3
    * - stuck bit flagged for its macro alone
      - 20 of 20 macros, RTL and routed netlist
      - rel-7

@@ -41,7 +41,7 @@ few gates.
      - in
      - 1
      -
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 100 MHz, asynchronous to ``clk``. It may stop between APB accesses while no reset is held.
    * - ``presetn``
      - in
      - 1
@@ -105,8 +105,8 @@ Packets
 -------
 
 A packet is 64 bytes, and bytes 0 to 7 are its header. Bytes 0 to 2 (``header[23:0]``) are the workgroup count,
-which is the credit the packet holds while it is in flight. A count of zero is legal and needs no credit. All
-other bytes are carried unchanged.
+which is the credit the packet holds while it is in flight. A count of zero is legal: it debits nothing, but it
+waits like any head packet while the credit is below zero. All other bytes are carried unchanged.
 
 AXI4 write slave
 ----------------
@@ -161,7 +161,11 @@ addresses were accepted.
 
 A slot's valid bit is set when its header half is written and cleared when the slot is granted. A producer
 therefore writes the body half first and the header half last, or both in one two-beat burst. Since the body flag
-is cleared at the pop, a header can never be dispatched with a body written before the slot's previous pop.
+is cleared at the pop, a header can never be dispatched with a body written before the slot's previous pop. A
+header half and then the body half of the same slot in two single-beat bursts are written together in one write
+cycle, or the header is refused; which applies depends on the write cycle's phase.
+
+A slot beat is written, and a header sets the valid bit, no later than the edge at which its response is taken.
 
 Rate
 ~~~~
@@ -269,8 +273,12 @@ in reset, during BIST, and while the completion queue is full.
 APB registers
 -------------
 
-APB accesses are 32 bits wide, and ``paddr[1:0]`` must be 0. Registers of the core domain are reached through the
-clock crossing and add wait states. An access ends with ``apb_pslverr`` and has no effect when any of these holds:
+APB accesses are 32 bits wide, and ``paddr[1:0]`` must be 0. Bits that the table does not name read 0, and writes to
+them are ignored. Registers of the core domain are reached through the clock crossing and add wait states: a core
+register access ends within 5 wait states when no reset is applied during it. One whose setup phase comes before the
+APB slave runs again after ``presetn`` (section Resets) also waits for that. The registers that ``pclk`` answers
+alone (ID, STATUS, BIST_FAIL, BIST_CYCLES, and BIST_CTRL reads) add none. An access ends with ``apb_pslverr`` and has
+no effect when any of these holds:
 
 - The address is unmapped or has ``paddr[1:0]`` not 0.
 - It writes a read-only register other than QSTATUS.
@@ -294,16 +302,18 @@ BIST_FAIL and BIST_CYCLES. It clears at the ``pclk`` edge at which STATUS ``[2]`
 BIST_CYCLES take the run's results, so the first read that shows ``[1]`` clear shows that run's results.
 BIST_FAIL, BIST_CYCLES and STATUS ``[3]`` read 0 until a run has ended after the core's last reset, and then give
 the results of the last run that ended. While STATUS ``[1]`` is set their value is not specified. STATUS ``[3:1]``
-read 0 in every read in which ``[0]`` reads 0. The owner word is not reset. It keeps its value through ``rst_n``, reads zero after BIST, and is
-undefined after power-up until written.
+read 0 in every read in which ``[0]`` reads 0. The owner word is not reset. It keeps its value through ``rst_n``,
+reads zero after BIST, and is undefined after power-up and after a BIST run that ``rst_n`` cuts short, until
+written.
 
 BIST
 ----
 
 BIST runs March C- with a checkerboard and then a solid data background on all 20 macros at once at the core clock.
-A full pass takes about 5,200 cycles. While it runs, writes on the AXI4 slave are refused, ``cpl_ready`` is low and
-no packet is granted. When it ends, every queue is cleared and disabled, credits are zero and the descriptors read
-zero, and software writes the descriptors again.
+A full pass takes 5,122 core cycles, which BIST_CYCLES reads after it. While it runs, writes on the AXI4 slave are
+refused, ``cpl_ready`` is low and no packet is granted. When it ends, every queue is cleared and disabled, credits
+are zero and the descriptors read zero, and software writes the descriptors again. CPL_ERR keeps its count through
+BIST.
 
 BIST_FAIL has one bit for each macro, and the register table gives the macro of each bit.
 
@@ -390,7 +400,9 @@ STATUS and the BIST results are cleared by ``rst_n`` alone.
   CPL_ERR and the BIST results. ``dsp_valid`` falls, and ``axi_awready``, ``axi_wready`` and ``cpl_ready`` are low
   while the core is in reset. APB accesses to core registers end with PSLVERR while the core is in reset. An
   access in flight when the reset is applied either completes normally or ends with PSLVERR, and in the second
-  case an owner write may or may not have taken effect. The dispatcher must be reset with ``rst_n``, because tags
+  case an owner write may or may not have taken effect. A descriptor write that completes normally landed before
+  the reset, so DESC_CTRL reads as reset and the owner word holds the new value. After ``rst_n``, core register
+  accesses end with PSLVERR until STATUS ``[0]`` reads 1. The dispatcher must be reset with ``rst_n``, because tags
   issued before the reset are free again afterwards.
 - ``presetn`` alone clears the APB slave and its side of the crossing, and ``apb_pready`` is low while it is held.
   A core access in flight is abandoned, and a write may or may not have taken effect. The core keeps dispatching.

@@ -367,9 +367,9 @@ shadows, and the quota from word 0 when the flag is set, else zero.
 Shadow quota flops would cost 24 flops a queue, 1,536 in all. The flop count below comes to about 9,560 on
 ``clk`` against 10,500 scan places, and 1,536 more would overrun it by about 600.
 
-OWNER_LO and OWNER_HI write one half of word 1 under the regfile's bit mask. Word 1 is not reset. It keeps its
-value through ``rst_n``, reads zero after BIST, and is undefined after power-up until written. A packet carries
-the owner word as read at G+1.
+OWNER_LO and OWNER_HI write one half of word 1 under the regfile's bit mask. Word 1 is not reset. It keeps its value
+through ``rst_n``, reads zero after BIST, and is undefined after power-up and after a BIST run that ``rst_n`` cuts
+short, until written. A packet carries the owner word as read at G+1.
 
 Clocks and crossings
 --------------------
@@ -388,8 +388,18 @@ of the next run. The done flag, the busy flag and the core's reset state reach `
 synchronizers. The ``pclk`` side reads the results as held data only while its synchronized done flag is set and
 its synchronized busy flag is clear, so they need no synchronizer.
 
-A core access adds wait states of about two ``pclk`` synchronizer delays and a few core cycles. The registers
-that ``pclk`` answers alone (ID, STATUS, BIST_FAIL, BIST_CYCLES) add none.
+A core register access ends within 5 wait states when no reset acts during it. Counted from the ``pclk`` edge that
+ends the setup phase and raises the request, the core's synchronizer passes the request by the third core edge and
+the access starts at the fourth. The longest access, a DESC_CTRL write (word 0 read, the quota difference, the word 0
+write, which waits for a read cycle, and the commit), raises the acknowledge at most 9 core edges later: 13 core
+periods, 15.3 ns, before the second ``pclk`` edge. The ``pclk`` synchronizer passes the acknowledge by the third
+``pclk`` edge, a sampling miss included, and ``apb_pready`` is registered at the fourth: 4 wait states. A transfer
+set up in the cycle right after a core transfer ended still sees that transfer's acknowledge at its setup edge, and
+raises its request one edge later: 5. The bench's APB master leaves an idle cycle between transfers, so run probe-1
+saw at most 4 in 3,046 core register accesses away from resets, and 6 where the setup phase came before the APB slave
+ran again after ``presetn``. The registers that ``pclk`` answers alone (ID, STATUS, BIST_FAIL, BIST_CYCLES, and
+BIST_CTRL reads) add none; a BIST_CTRL read returns 0 without PSLVERR, also while the core is in reset, and only
+BIST_CTRL writes cross to the core.
 
 Resets
 ------
@@ -501,9 +511,10 @@ keeps a sticky fail flag, so no 64-bit BIST bus crosses the floorplan and a faul
 macro's bit. The 64-word regfiles ignore addresses with bits [7:6] not zero, which keeps the March order for them.
 On a regfile, writes use the write port and reads the read port.
 
-A pass takes 10 operations on each of 256 addresses for each of 2 backgrounds, 5,120 cycles, plus a few cycles at
-start and end for the last compare and the result registers. We budget about 5,200 cycles against the limit of
-50,000. BIST_CYCLES holds the count, and the testbench prints it as ``FIGURE bist_cycles``.
+A pass takes 10 operations on each of 256 addresses for each of 2 backgrounds, 5,120 cycles, and BIST_CYCLES reads
+5,122 after every pass (run probe-1), against the limit of 50,000. The testbench's ``FIGURE bist_cycles`` counts
+core cycles from the start of the BIST_CTRL write to the STATUS read that shows the pass done, so it adds the
+crossing and the polling: 5,179 in release 1.2's bench (run eco2-3).
 
 Floorplan
 ---------

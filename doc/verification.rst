@@ -147,8 +147,8 @@ Runs
 Every run has a watchdog (1 ms of simulated time, ``+watchdog_ns`` to change it), and every wait for a response,
 a dispatch or a drain has its own limit. The twelve runs took 24.2 s together in Verilator in the last mutants
 run, and the time moves by up to a third with the build and the machine's load. About half of it is the BIST run
-(21 passes of 5,172 cycles), and most of the resets run is the sweep across a crossing write (56 core cycles for
-each of three resets). The bench judges no output before the first reset has acted, and ``rst_n`` and
+(21 passes, each 5,122 cycles by BIST_CYCLES), and most of the resets run is the sweep across a crossing write
+(56 core cycles for each of three resets). The bench judges no output before the first reset has acted, and ``rst_n`` and
 ``presetn`` fall after time zero so that their asynchronous assertion sees an edge.
 
 Review findings
@@ -202,17 +202,26 @@ in packets a cycle is scaled by ``1000 / period_ns``; one packet every two cycle
 
 ``bist_cycles`` is counted in core cycles from the start of the BIST_CTRL write to the STATUS read that shows the
 pass done, so it includes the crossing and the polling. BIST_CYCLES must read no more than this and no less than
-400 cycles below it.
+400 cycles below it. It reads 5,122 after every pass, against a ``bist_cycles`` of 5,178 or 5,179 in release 1.2's
+bench (run probe-1).
 
 Not checked
 -----------
 
-- Values left open by the interface specification: the overrun flag after the read index passes the doorbell index
-  without a doorbell write, a read of BIST_CTRL, unaligned APB addresses, a BIST_CTRL write without bit 0, the
-  quota and priority read back after ``rst_n`` (only the enable bit is specified), CPL_ERR across a BIST pass,
-  and the first round-robin position after a reset or BIST (the cases grant one queue of each level first).
-- An APB access to a core register in the first cycle after ``rst_n`` ends may answer either way; the bench checks
-  only that it completes and that a write answered OKAY took effect.
+- Values that the interface specification gives and the bench does not check: a BIST_CTRL read (0, without wait
+  states or PSLVERR; no run reads BIST_CTRL), a BIST_CTRL write with ``[0]`` = 0 (every write sets it), APB
+  addresses with ``paddr[1:0]`` not 0 (no run sends one), the quota and priority read back after ``rst_n`` (the
+  checks after a core reset compare only the enable bit), CPL_ERR through a BIST pass (the model leaves it unknown
+  after a pass, and no BIST task reads it), and the first round-robin position after ``rst_n`` or BIST (the cases
+  grant one queue of each level first). The overrun flag after the read index passes the doorbell index without a
+  doorbell is checked from release 1.1's bench on (case ``overrun``).
+- An APB access to a core register in the first cycles after ``rst_n`` ends: the interface gives PSLVERR until
+  STATUS ``[0]`` reads 1, and the bench checks only that the access completes and that a write answered OKAY took
+  effect.
+- The wait states of a core register access (at most 5, Design plan, Clocks and crossings): the bench bounds no
+  wait state count, and its APB master leaves an idle cycle between transfers, so the fifth wait state, which
+  needs a transfer set up right after a core transfer, never occurs in it. Run probe-1 saw at most 4 away from
+  resets.
 - A reset is applied at the third edge after its pin falls, or the fourth (Interface specification, Resets), so
   the bench requires every port to be idle from the fifth edge inside a reset on. Transfers in the edges before
   are allowed either way.

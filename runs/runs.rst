@@ -390,3 +390,15 @@ router's, and DRC is not run until a GDS exists.
      - 0 router violations; DRC and LVS pass
      - 66,832 cells; 15 added, 1 removed, 0 moved, 136 nets routed again
      - :doc:`eco2`
+   * - probe-1
+     - 26f15f8, ``make eco2-probe``
+     - release 1.2's bench with a probe patch: BIST_CYCLES 5,122 after every pass; a BIST_CTRL read gives 0
+       without wait states or PSLVERR, also in a core reset; at most 4 wait states for a core register access away
+       from resets, 6 after ``presetn``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`probe-1`
