@@ -53,7 +53,7 @@ check, adding 15 cells, removing one and moving none. Release 1.1's sign-off and
 | detailed route time | within the 5 h chain | 2 h 31 min 51 s (the router 2 h 29 min 32 s) at 12 threads, 33.2 GB peak (rel-5: 2 h 41 min) | rel-7, 898e1c5, `make signoff` | within the chain |
 | whole chain from a clean checkout | 5 h | 4 h 17 min 54 s: the GDS at 3 h 48 min, the sign-off run to 4 h 16 min with the netlist simulations, the layout report, the read routes and the hand-off views beside it, then the SPEF comparison; nothing else on the machine (rel-5: 5 h 04 min) | rel-7, 898e1c5, `make signoff SIGNOFF_ARGS=--record` | met, 42 min of margin |
 | release check from a clean checkout | 5 h | 4 h 12 min 11 s, SIGNOFF PASS with 29 groups (lock, goals 4 of 4, record 18 of 18) and every own check passing; nothing else on the machine | release check of 75962de, `make signoff SIGNOFF_ARGS=--release` | met, 47 min of margin |
-| CI from a clean clone | 20 min | 18 min 12 s at 8 threads with an empty HOME (lock, design, bench, coverage, mutants, the quick placement, `--early`, floorplan and scan check, four-state check, scan-enable grouping test, and release 1.2's lock, design and bench), while nothing else ran | 36b6d35, `bash .ci/run` | met |
+| CI from a clean clone | 20 min | 16 min 9 s at 8 threads with an empty HOME (lock, design, bench, coverage, mutants, the quick placement, `--early`, floorplan and scan check, four-state check, scan-enable grouping test, and release 1.2's lock, design and bench), while nothing else ran | 3e0d128, `bash .ci/run` | met |
 
 ### Release 1.1
 
