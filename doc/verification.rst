@@ -144,11 +144,11 @@ Runs
        owner halves), register reads and bursts that every rule refuses; credits, ring state and CPL_ERR at the
        quiet points
 
-Every run has a watchdog (1 ms of simulated time, ``+watchdog_ns`` to change it), and every wait for a response,
-a dispatch or a drain has its own limit. The twelve runs took 24.2 s together in Verilator in the last mutants
-run, and the time moves by up to a third with the build and the machine's load. About half of it is the BIST run
-(21 passes, each 5,122 cycles by BIST_CYCLES), and most of the resets run is the sweep across a crossing write
-(56 core cycles for each of three resets). The bench judges no output before the first reset has acted, and ``rst_n`` and
+Every run has a watchdog (1 ms of simulated time, ``+watchdog_ns`` to change it), and every wait for a response, a
+dispatch or a drain has its own limit. The twelve runs took 24.2 s together in Verilator in the last mutants run,
+and the time moves by up to a third with the build and the machine's load. About half of it is the BIST run (21
+passes, each 5,122 cycles by BIST_CYCLES), and most of the resets run is the sweep across a crossing write (56 core
+cycles for each of three resets). The bench judges no output before the first reset has acted, and ``rst_n`` and
 ``presetn`` fall after time zero so that their asynchronous assertion sees an edge.
 
 Review findings

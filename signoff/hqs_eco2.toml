@@ -18,10 +18,10 @@ reason = "release 1.2 adds gates and a register to release 1.1's routed database
 # ECO SIZE
 # From flow/eco2_edit.tcl: an inverter for the response gate's enable in place of its NAND2, an inverter for the BIST
 # result gate's enable, a NAND2 and an AND2 for done and three buffers on its scan link, a buffer for the result
-# copy's clear, the p_busy register with
-# an inverter, an OR2 and an AOI21, and an AO21 and two OR2 for STATUS [3:1]. 127 nets gained or lost a pin or were
-# freed beside the three changed clock nets' wires or p_busy's pins, and 11 more passed over a new gate's pins: 138
-# nets routed again in run eco2-1; the goal allows two more.
+# copy's clear, the p_busy register with an inverter, an OR2 and an AOI21, and an AO21 and two OR2 for STATUS [3:1].
+# In run eco2-3, 129 nets gained or lost a pin or were freed beside the three changed clock nets' wires or p_busy's
+# pins, and 14 more passed over a new gate's pins: 143 nets freed, which sign-off counts as 136 routed again; the goal
+# allows two more than the 143.
 [[goal]]
 figure = "cells_added"
 min = 15

@@ -30,6 +30,7 @@ def crossing(addr, write):
         return not write and queue < NQ
     return addr == 0x008 or (addr == 0x010 and write)
 
+
 WAIT = re.compile(r"^PROBE wait (\d+) addr ([0-9a-f]{3}) write ([01]) err ([01]) reset ([01]) cycle (\d+) "
                   r"since_rst (\d+) since_preset (\d+)$")
 CYCLES = re.compile(r"^PROBE bist_cycles_register (\d+) measured (\d+)$")

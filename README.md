@@ -118,6 +118,14 @@ Runs and their records are in `runs/`, and the history of the releases in `runs/
 - The ECO scripts of release 1.2 repeat release 1.1's (`flow/eco2_edit.tcl`'s procedures, `flow/eco2_route.tcl`,
   `flow/eco2_fill.tcl`, the sign-off recipe of `mk/eco2.mk`, the lock and legalize block of `flow/eco.tcl`): the
   release 1.1 files are inputs of its layout digest, so sharing them would rebuild release 1.1.
+- The bench bounds no APB wait state count, and its APB master leaves an idle cycle between transfers, so the
+  fifth wait state of a core register access (a transfer set up right behind a core transfer; Design plan, Clocks
+  and crossings) is not exercised; run probe-1 saw at most 4 away from resets. The specified values that the bench
+  does not check are listed in the Verification notes, section Not checked.
+- `doc/registers.csv` is release 1.0's register table, which release 1.0's hand-off copies; release 1.1's QSTATUS
+  wording reaches release 1.1's and 1.2's copies only through `eco/registers.patch`. The Interface specification
+  includes the base table, so its QSTATUS access cell shows release 1.0's wording, which the paragraph under the
+  table corrects.
 - Release 1.2's hand-off views were built and read back, but not compared with release 1.1's, which were not
   rebuilt on this machine (`make eco2-handoff-compare` needs them).
 - Release 1.2's build ran in pieces: r11-1 built release 1.0 and 1.1 from 1b0dd63; the ECO layout and sign-off of
