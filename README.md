@@ -32,7 +32,7 @@ check, adding 15 cells, removing one and moving none. Release 1.1's sign-off and
 | hold | 8 ps uncertainty, FF (sign-off reads every corner) | +8.2 ps at FF in every mode, +20.9 at TT, +27.9 at SS | rel-7, 898e1c5, `make signoff SIGNOFF_ARGS=--record` | met, 8.2 ps of margin |
 | dispatch throughput | 425 M packets/s | 425.17 | rel-7, 898e1c5, sign-off run (bench `workload`) | met |
 | push throughput | 425 M packets/s | 425.17 | rel-7, 898e1c5, sign-off run (bench `workload` and `split`) | met |
-| BIST pass | under 50,000 cycles | 5,172 (RTL), 5,178 to 5,179 (routed netlist), counted from the start write to the STATUS read that shows the pass done; BIST_CYCLES itself reads 5,122 (release 1.2, probe-1 and eco2-3) | rel-7, 898e1c5, `make signoff` (bench `bist`, `make gates-sim`) | met |
+| BIST pass | under 50,000 cycles | 5,172 (RTL), 5,178 to 5,179 (routed netlist), counted from the start write to the STATUS read that shows the pass done; BIST_CYCLES itself reads 5,122 (release 1.2: run probe-1 at 26f15f8, eco2-3 at 78300a2) | rel-7, 898e1c5, `make signoff` (bench `bist`, `make gates-sim`) | met |
 | stuck-at bit flagged for its own macro | 20 macros | 20 of 20 in RTL and on the routed netlist | rel-7, 898e1c5, `make signoff` (bench `bist`, `make gates-sim`) | met |
 | grant to `dsp_valid` | at most 5 cycles | 3 on the routed netlist | rel-7, 898e1c5, `make signoff` (`make gates-sim`) | met |
 | cells | plan 50,000, ceiling 100,000 | 56,816 after synthesis, 66,648 placed at the end (fill apart), 8,092 hold buffers at global route | rel-7, 898e1c5, sign-off run | met |
