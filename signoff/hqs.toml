@@ -107,8 +107,8 @@ reason = "the APB request of the four-phase handshake enters the core through a 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.ack_q", "u_apb_regs.core_up_q", "u_mbist.done"]
-reason = "the acknowledge, the core's out-of-reset flag and the BIST done flag reach pclk through a two-flop synchronizer. The busy flag beside them is the BIST select, which the case analysis of func and bist holds constant"
+from = ["u_apb_regs.ack_q", "u_apb_regs.core_up_q", "u_mbist.bist_active", "u_mbist.done"]
+reason = "the acknowledge, the core's out-of-reset flag, the BIST busy flag (the BIST select) and the BIST done flag reach pclk through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -123,7 +123,7 @@ reason = "read data and error flag are loaded when the core ends an access and h
 [[crossing]]
 scheme = "other"
 from = ["u_mbist.pass", "u_mbist.fail", "u_mbist.cycles"]
-reason = "BIST results are loaded at the edge that ends a run, while busy is still set, and held until the next run ends. The APB copy is clocked only while the synchronized done flag is set and busy is clear. signoff cannot see that qualifier, because the case analysis on the BIST select holds busy constant in func and bist, and it takes done, which loads a constant 1, for a reset"
+reason = "BIST results are loaded at the edge that ends a run, while busy is still set, and held until the next run ends. The APB copy is clocked only while the synchronized done flag is set and busy is clear. signoff cannot see that qualifier: in bist the case analysis on the BIST select holds busy constant, and in every mode it takes done, which loads a constant 1, for a reset"
 
 # NETLIST STRUCTURE
 [[allow]]
