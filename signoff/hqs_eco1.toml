@@ -153,7 +153,13 @@ reason = "read data and error flag are loaded when the core ends an access and h
 [[crossing]]
 scheme = "other"
 from = ["u_mbist.pass", "u_mbist.fail", "u_mbist.cycles"]
-reason = "BIST results are loaded at the edge that ends a run, while busy is still set, and held until the next run ends. The APB copy is clocked only while the synchronized done flag is set and busy is clear. signoff cannot see that qualifier: in bist the case analysis on the BIST select holds busy constant, and in every mode it takes done, which loads a constant 1, for a reset"
+modes = ["bist"]
+reason = "BIST results are loaded at the edge that ends a run, while busy is still set, and held until the next run ends. The APB copy is clocked only while the synchronized done flag is set and busy is clear. In bist the case analysis on the BIST select holds busy constant, so signoff cannot see that qualifier there; func, where the select is free, checks its structure"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.pass", "u_mbist.fail", "u_mbist.cycles"]
+reason = "BIST results are loaded at the edge that ends a run, while busy is still set, and held until the next run ends. The APB copy is clocked only while the synchronized done flag is set and busy is clear"
 
 # NETLIST STRUCTURE
 [[allow]]
