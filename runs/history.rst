@@ -103,3 +103,11 @@ and netlist equal to rel-7's). Run eco2-1 stopped on a listing fault of the edit
 hold by 9.3 ps on the scan link of the register that had moved to the ungated clock; run eco2-3 took release 1.2
 to SIGNOFF PASS hqs-eco2 (29 groups) with every own check: 15 cells added, one removed, none moved, 136 nets routed
 again, setup +17.3 ps, hold +8.2 ps, slew 0.2987 ns at SS, the BIST select's paths +68.7 ps at SS.
+
+Commit ba267a2 left the BIST select free in ``func`` for all three releases, but only release 1.2's sign-off
+configuration and record followed it, so ``make signoff`` failed on an unlisted crossing (the busy flag into its
+synchronizer) and on the recorded count of exceptions. Release 1.0's and 1.1's configurations list that
+synchronizer at 65beaec and take the BIST results as qualified in ``func`` (``runs/rel-8.rst``). Run rel-8 rebuilt
+rel-7's layout from a clean checkout and signed it off again (SIGNOFF PASS, 27 groups), and run eco1-8 release 1.1
+(SIGNOFF PASS hqs-eco1, 29 groups); both records were written again, with one exception fewer and 48 timed
+endpoints more, and every other figure the same.

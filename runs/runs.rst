@@ -402,3 +402,27 @@ router's, and DRC is not run until a GDS exists.
      - 
      - 
      - :doc:`probe-1`
+   * - rel-8
+     - clean clone of 9301fb4, ``make layout``; at 65beaec ``make signoff SIGNOFF_ARGS=--record``, 12 threads
+     - release 1.0 with the BIST select free in ``func``: rel-7's layout rebuilt exactly in 1 h 57 min 19 s;
+       SIGNOFF PASS (27 groups) with the own checks and SPEF SAME PASS; the first sign-off run, beside eco1-8's,
+       gave ERROR in routing (a DRC tile stopped by the out-of-memory killer)
+     - +16.2 (SS, func, extracted)
+     - 0
+     - +8.2 ps at FF
+     - 0 at global route
+     - 0 router violations; DRC and LVS pass
+     - 66,648 cells, 8,736 um2 of cells
+     - :doc:`rel-8`
+   * - eco1-8
+     - the same clone at 65beaec, ``make -o layout -o eco1-synth eco1-signoff ECO1_SIGNOFF_ARGS=--record``,
+       12 threads
+     - release 1.1 with the BIST select free in ``func``: SIGNOFF PASS hqs-eco1 (29 groups) with the own checks,
+       NDR SPACING PASS and SPEF SAME PASS, in 57 min 59 s
+     - +17.3 (SS, func, extracted)
+     - 0
+     - +8.2 ps at FF
+     - 
+     - 0 router violations; DRC and LVS pass
+     - 66,818 cells; 170 added, 0 moved
+     - :doc:`rel-8`

@@ -19,10 +19,14 @@ commit cf8ceaa) is superseded: it left rerouted nets under the clock tree's spac
 Release 1.2 is an ECO of release 1.1's routed database that repairs the BIST status order, register reads cut by
 the core reset and the first read after the APB reset, and times the BIST select at the core period in `func`
 (section Release 1.2): run eco2-3 took it to SIGNOFF PASS (`signoff/hqs_eco2.toml`, 29 groups) with every own
-check, adding 15 cells, removing one and moving none. Release 1.1's sign-off and its checks (`make eco1-signoff`,
-`eco1-function-check`, `eco1-ndr-spacing`, `eco1-handoff-compare`, `signoff/hqs_eco1.toml` with
-`eco/variants/`) run at commit 1b0dd63; release 1.2 builds on release 1.1's layout (`make eco1-layout`,
-`eco/*.patch`) and no longer needs them, and CI runs release 1.2's checks in their place.
+check, adding 15 cells, removing one and moving none. With `func` reading the BIST select free, as release 1.2
+set it for all three releases, release 1.0 and 1.1 were signed off again at commit 65beaec (`runs/rel-8.rst`):
+`make layout` from a clean checkout rebuilt rel-7's layout (the same final DEF and netlist), `make signoff
+SIGNOFF_ARGS=--record` on it gave SIGNOFF PASS with 27 groups (run rel-8), and `make eco1-signoff
+ECO1_SIGNOFF_ARGS=--record` gave SIGNOFF PASS hqs-eco1 with 29 groups, NDR SPACING PASS and SPEF SAME PASS (run
+eco1-8). Their records in `runs/signoff.csv` are from those runs; only the counts of exceptions, excepted and timed
+endpoints changed. `eco1-function-check` and `eco1-handoff-compare` last ran at commit 1b0dd63; release 1.2 builds
+on release 1.1's layout (`make eco1-layout`, `eco/*.patch`), and CI runs release 1.2's checks in their place.
 
 ## Targets
 
@@ -47,6 +51,7 @@ check, adding 15 cells, removing one and moving none. Release 1.1's sign-off and
 | slew | 0.32 ns | 0.2987 ns at SS, 0.2347 ns at FF | rel-7, 898e1c5, sign-off run | met, 21.3 ps of margin |
 | capacitance | 23.04 fF | 10.06 fF | rel-7, 898e1c5, sign-off run | met |
 | equivalence, crossings | pass | pass | rel-7, 898e1c5, sign-off run | met |
+| sign-off with the BIST select free in `func` | SIGNOFF PASS in func, bist and shift at SS, TT and FF | SIGNOFF PASS, 27 groups; crossings 12 of 12 (the busy flag's synchronizer, the BIST results qualified in func); setup and hold as rel-7's, the paths from the select +71.1 ps at SS and hold +30.0 ps at FF; 13 exceptions on 9,462 endpoints, 55,079 timed endpoints (rel-7: 14, 9,460, 55,031) | rel-8, 65beaec, `make signoff SIGNOFF_ARGS=--record` on the layout of `make layout` from a clean clone of 9301fb4 | met |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | rel-7, 898e1c5, sign-off run | met |
 | coverage | 90% lines and branches | 99.24% lines, 99.05% branches | rel-7, 898e1c5, sign-off run | met |
 | DRC, LVS, antennas, routing | clean | pass: 0 router violations, no judged DRC marker (47,412 markers in rules that stock blocks break too are not judged by sign-off), no LVS short or open (no device extraction: the kit has no LVS deck); antennas: the kit has no rules, and the router's check found none | rel-7, 898e1c5, sign-off run | met |
@@ -63,7 +68,7 @@ run eco1-6 had built), against release 1.0's from rel-7.
 
 | target | limit | release 1.1 | release 1.0 | state |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS in func, bist and shift at SS, TT and FF | SIGNOFF PASS, 29 groups (frozen, goals and the four variants of the new logic among them) | SIGNOFF PASS, 27 groups | met |
+| sign-off | SIGNOFF PASS in func, bist and shift at SS, TT and FF | SIGNOFF PASS, 29 groups (frozen, goals and the four variants of the new logic among them); with the BIST select free in func (run eco1-8, 65beaec) SIGNOFF PASS, 29 groups, the same figures but 15 exceptions on 9,750 endpoints and 55,079 timed endpoints | SIGNOFF PASS, 27 groups | met |
 | ECO size (goals) | 170 cells added, none moved or removed, at most 536 nets routed again | 170 added, 0 moved, 0 removed, 0 resized; 531 nets routed again (298 changed, the rest signal nets over the new gates' pins; no clock net) | | met |
 | frozen | ports, pins, pin order, outline, placement, clock tree of release 1.0 | unchanged | | met |
 | setup at SS | 1.176 ns | +17.3 ps in func and bist (the same refill path into `eligible[42]`), +290.9 in shift | +16.2, +295.8 | met, margin kept |
@@ -90,7 +95,7 @@ that run r11-1 rebuilt from a clean checkout of 1b0dd63), against release 1.1's 
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS in func, bist and shift at SS, TT and FF | SIGNOFF PASS, 29 groups (frozen, goals and the five variants of the change among them; lock N/A in the clone, which has no lock folder beside it, and PASS in the working tree) | SIGNOFF PASS, 29 groups | met |
 | STATUS order, reads cut by `rst_n`, first read after `presetn` | Interface specification, APB registers and Resets | the bench's `run_status` passes, in RTL and in the sign-off gate simulation of the routed netlist | each part of `run_status` fails | met |
-| BIST select timed at the core period | every mode signs off; `func` leaves the select free | worst from `bist_active_q` at SS: +68.7 ps to the macros' pins, +425.1 to the grant enable, +315.1 to the front end, +274.2 to the tracker; hold at FF at least +30.1 ps | not timed in sign-off | met, 68.7 ps of margin |
+| BIST select timed at the core period | every mode signs off; `func` leaves the select free | worst from `bist_active_q` at SS: +68.7 ps to the macros' pins, +425.1 to the grant enable, +315.1 to the front end, +274.2 to the tracker; hold at FF at least +30.1 ps | not timed in eco1-7's sign-off; in eco1-8's (65beaec), worst +68.1 ps at SS and hold +30.0 ps at FF | met, 68.7 ps of margin |
 | ECO size (goals) | 15 cells added, 1 removed, none moved, at most 145 nets routed again | 15 added, 1 removed, 0 moved or resized; 136 nets routed again (three clock nets among them, and the signal nets beside their old wires) | 170 added, 531 nets | met |
 | frozen | ports, pins, pin order, outline of release 1.1 | unchanged; the clock tree gains `p_busy` and moves `done`, so it is judged by the goals and the clock checks | | met |
 | setup at SS | 1.176 ns | +17.3 ps in func and bist, +290.3 in shift | +17.3, +290.9 | met, margin kept |
@@ -131,9 +136,12 @@ Runs and their records are in `runs/`, and the history of the releases in `runs/
 - Release 1.2's build ran in pieces: r11-1 built release 1.0 and 1.1 from 1b0dd63; the ECO layout and sign-off of
   eco2-3 ran in a second clone of 78300a2 on r11-1's release 1.1 database, and its reference netlist came from
   eco2-2's synthesis of the same sources. `make eco2-signoff` was not run as one command from a clean checkout.
-- At HEAD `constraints/hqs_func.sdc` leaves the BIST select free, so release 1.0's and 1.1's sign-off
-  configurations, whose crossing entries still say that the select is held constant, judge those releases only at
-  their commits.
+- Two sign-off runs side by side need more than the machine's 48 GB: in rel-8's first sign-off run, beside
+  eco1-8's, the out-of-memory killer stopped one DRC tile of the routing check (ERROR), and the run alone passed.
+  Each `make layout` streams the GDS again, so two make commands in one clone that both reach `layout` must not
+  start together (`runs/rel-8.rst`).
+- Release 1.1's final netlist from eco1-8 has the SHA-1 2c21ee9978cd; eco1-7's was not recorded, so the two were
+  compared by their sign-off figures only, which are equal.
 - The 5 h held with 42 min to spare on the day of rel-7, but this machine's speed varies by stage and hour
   (synthesis ran 58% and 54% slower than in rel-5 in rel-6 and rel-7, detailed route 6% faster in rel-7). Detailed
   route is about 2 h 30 min to 2 h 40 min of the chain, and shortening it moves the layout.
@@ -143,10 +151,10 @@ Runs and their records are in `runs/`, and the history of the releases in `runs/
   tapered pin vias, and the checker's tile edges), but only three windows of the block were read; the whole block
   needs 21 to 34 GB in the router.
 - `make -n signoff` runs the sign-off run, since its recipe calls make (said in the Makefile).
-- `make signoff` was not rerun at 9c8b01e. Its layout is the one that eco1-6 rebuilt from a clean checkout (final
-  DEF and netlist equal to rel-7's, netlist SHA-1 8bc8368d34a0), and its sign-off inputs are the release check's
-  files but for `flow/handoff_sdc.tcl`, `mk/handoff.mk` and `mk/handoff_timing.mk`, which read an extra SDC or
-  register map only when a variable names one.
+- Run rel-8 ran `make layout` and `make signoff` as two commands in one clone, moved between them from 9301fb4 to
+  65beaec (the two sign-off configurations only), and its sign-off run twice (above); `make signoff` was not run
+  as one command from a clean checkout at 65beaec. `make release` was not run again: its last run, the release
+  check of 75962de, read `func` with the select held.
 - Release 1.1's clean build ran as one clone in two starts: the clone of 7a41af4 built release 1.0's layout and was
   stopped as its ECO began, and after `git pull` to 9c8b01e (ECO scripts, sign-off configuration, `mk/eco1.mk`
   and README only) `make eco1-signoff` found the layout up to date and ran the ECO and the sign-off.
