@@ -101,6 +101,15 @@ sign-off runs ran. Every other check of that run passed. The same command alone,
 The own checks beside it passed: the netlist simulations, the layout report, the read routes and the hand-off
 views. The lock group is not applicable in a clone outside the project's working folder.
 
+With this record in ``runs/signoff.csv``, ``make signoff`` without ``--record`` ran once more in the same clone,
+alone, from 18:07:26 to 18:23:57 (16 min 31 s) and ended with status 0:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hqs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SPEF SAME PASS
+
 eco1-8: release 1.1
 -------------------
 

@@ -25,7 +25,7 @@ set it for all three releases, release 1.0 and 1.1 were signed off again at comm
 SIGNOFF_ARGS=--record` on it gave SIGNOFF PASS with 27 groups (run rel-8), and `make eco1-signoff
 ECO1_SIGNOFF_ARGS=--record` gave SIGNOFF PASS hqs-eco1 with 29 groups, NDR SPACING PASS and SPEF SAME PASS (run
 eco1-8). Their records in `runs/signoff.csv` are from those runs; only the counts of exceptions, excepted and timed
-endpoints changed. `eco1-function-check` and `eco1-handoff-compare` last ran at commit 1b0dd63; release 1.2 builds
+endpoints changed. `eco1-function-check` and `eco1-handoff-compare` were not run at 65beaec; release 1.2 builds
 on release 1.1's layout (`make eco1-layout`, `eco/*.patch`), and CI runs release 1.2's checks in their place.
 
 ## Targets
@@ -152,8 +152,8 @@ Runs and their records are in `runs/`, and the history of the releases in `runs/
   needs 21 to 34 GB in the router.
 - `make -n signoff` runs the sign-off run, since its recipe calls make (said in the Makefile).
 - Run rel-8 ran `make layout` and `make signoff` as two commands in one clone, moved between them from 9301fb4 to
-  65beaec (the two sign-off configurations only), and its sign-off run twice (above); `make signoff` was not run
-  as one command from a clean checkout at 65beaec. `make release` was not run again: its last run, the release
+  65beaec (the two sign-off configurations only), and its sign-off run twice (above), then a third time without `--record` (SIGNOFF PASS, 28 groups, record 18
+  of 18); `make signoff` was not run as one command from a clean checkout at 65beaec. `make release` was not run again: its last run, the release
   check of 75962de, read `func` with the select held.
 - Release 1.1's clean build ran as one clone in two starts: the clone of 7a41af4 built release 1.0's layout and was
   stopped as its ECO began, and after `git pull` to 9c8b01e (ECO scripts, sign-off configuration, `mk/eco1.mk`
