@@ -130,6 +130,17 @@ The ECO's router went through 2,675, 374, 229, 18, 7, 7 and 0 markers.
    NDR SPACING PASS
    SPEF SAME PASS
 
+With that record committed (a0cb05e), ``make -o layout -o eco1-synth eco1-signoff`` without ``--record`` ran in
+the same clone, alone, from 18:37:51 to 18:56:22 (18 min 31 s; make found the ECO layout up to date) and ended with
+status 0:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hqs-eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   NDR SPACING PASS
+   SPEF SAME PASS
+
 The final netlist of release 1.1 has the SHA-1 2c21ee9978cd; eco1-7's was not recorded, so the two layouts were
 compared only by their figures, which are equal.
 

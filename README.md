@@ -24,7 +24,9 @@ set it for all three releases, release 1.0 and 1.1 were signed off again at comm
 `make layout` from a clean checkout rebuilt rel-7's layout (the same final DEF and netlist), `make signoff
 SIGNOFF_ARGS=--record` on it gave SIGNOFF PASS with 27 groups (run rel-8), and `make eco1-signoff
 ECO1_SIGNOFF_ARGS=--record` gave SIGNOFF PASS hqs-eco1 with 29 groups, NDR SPACING PASS and SPEF SAME PASS (run
-eco1-8). Their records in `runs/signoff.csv` are from those runs; only the counts of exceptions, excepted and timed
+eco1-8). Run again without `--record` on the new record (release 1.0 in the same clone with the record that rel-8
+wrote, equal to the committed one; release 1.1 at a0cb05e), both passed (SIGNOFF PASS hqs, record 18 of 18;
+SIGNOFF PASS hqs-eco1, record 20 of 20). Their records in `runs/signoff.csv` are from those runs; only the counts of exceptions, excepted and timed
 endpoints changed. `eco1-function-check` and `eco1-handoff-compare` were not run at 65beaec; release 1.2 builds
 on release 1.1's layout (`make eco1-layout`, `eco/*.patch`), and CI runs release 1.2's checks in their place.
 
@@ -58,7 +60,7 @@ on release 1.1's layout (`make eco1-layout`, `eco/*.patch`), and CI runs release
 | detailed route time | within the 5 h chain | 2 h 31 min 51 s (the router 2 h 29 min 32 s) at 12 threads, 33.2 GB peak (rel-5: 2 h 41 min) | rel-7, 898e1c5, `make signoff` | within the chain |
 | whole chain from a clean checkout | 5 h | 4 h 17 min 54 s: the GDS at 3 h 48 min, the sign-off run to 4 h 16 min with the netlist simulations, the layout report, the read routes and the hand-off views beside it, then the SPEF comparison; nothing else on the machine (rel-5: 5 h 04 min) | rel-7, 898e1c5, `make signoff SIGNOFF_ARGS=--record` | met, 42 min of margin |
 | release check from a clean checkout | 5 h | 4 h 12 min 11 s, SIGNOFF PASS with 29 groups (lock, goals 4 of 4, record 18 of 18) and every own check passing; nothing else on the machine | release check of 75962de, `make signoff SIGNOFF_ARGS=--release` | met, 47 min of margin |
-| CI from a clean clone | 20 min | 16 min 9 s at 8 threads with an empty HOME (lock, design, bench, coverage, mutants, the quick placement, `--early`, floorplan and scan check, four-state check, scan-enable grouping test, and release 1.2's lock, design and bench), while nothing else ran | 3e0d128, `bash .ci/run` | met |
+| CI from a clean clone | 20 min | 10 min 45 s at 8 threads with an empty HOME (lock, design, bench, coverage, mutants, the quick placement, `--early`, floorplan and scan check, four-state check, scan-enable grouping test, and release 1.2's lock, design and bench), while nothing else ran | a0cb05e, `bash .ci/run` | met |
 
 ### Release 1.1
 
