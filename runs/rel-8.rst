@@ -80,7 +80,9 @@ The layout is rel-7's:
    784ed5196c9a7065a2d8c10f9a743705f23739aa  6_final.def   (rel-7: the same)
    8bc8368d34a02062eb80ef49b9339b2057c1a648  6_final.v     (rel-7: the same)
 
-The tree database has the ORFS digest 3a0c9587, as in rel-7, and the router went through rel-7's markers (19,099,
+Since the final DEF is rel-7's, ``runs/hqs_routed.png`` and ``runs/hqs_store.png`` stand for this layout; they
+were not drawn again. The global route ended with no overflow on any layer. The tree database has the ORFS digest
+3a0c9587, as in rel-7, and the router went through rel-7's markers (19,099,
 2,593, down to 2, 2 and 0) in 1 h 19 min 01 s against rel-7's 2 h 31 min 51 s. The clone was then brought to
 65beaec by ``git pull`` (``signoff/hqs.toml`` and ``signoff/hqs_eco1.toml`` only).
 

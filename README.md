@@ -24,11 +24,12 @@ set it for all three releases, release 1.0 and 1.1 were signed off again at comm
 `make layout` from a clean checkout rebuilt rel-7's layout (the same final DEF and netlist), `make signoff
 SIGNOFF_ARGS=--record` on it gave SIGNOFF PASS with 27 groups (run rel-8), and `make eco1-signoff
 ECO1_SIGNOFF_ARGS=--record` gave SIGNOFF PASS hqs-eco1 with 29 groups, NDR SPACING PASS and SPEF SAME PASS (run
-eco1-8). Run again without `--record` on the new record (release 1.0 in the same clone with the record that rel-8
-wrote, equal to the committed one; release 1.1 at a0cb05e), both passed (SIGNOFF PASS hqs, record 18 of 18;
-SIGNOFF PASS hqs-eco1, record 20 of 20). Their records in `runs/signoff.csv` are from those runs; only the counts of exceptions, excepted and timed
-endpoints changed. `eco1-function-check` and `eco1-handoff-compare` were not run at 65beaec; release 1.2 builds
-on release 1.1's layout (`make eco1-layout`, `eco/*.patch`), and CI runs release 1.2's checks in their place.
+eco1-8). Their records in `runs/signoff.csv` are from those two runs; only the counts of exceptions, excepted and
+timed endpoints changed. Run again without `--record` against them (release 1.0 in the same clone with the record
+that rel-8 wrote, equal to the committed one; release 1.1 at a0cb05e), both passed (SIGNOFF PASS hqs, record 18
+of 18; SIGNOFF PASS hqs-eco1, record 20 of 20). `eco1-function-check` and `eco1-handoff-compare` were not run at
+65beaec; release 1.2 builds on release 1.1's layout (`make eco1-layout`, `eco/*.patch`), and CI runs release 1.2's
+checks in their place.
 
 ## Targets
 
@@ -154,9 +155,10 @@ Runs and their records are in `runs/`, and the history of the releases in `runs/
   needs 21 to 34 GB in the router.
 - `make -n signoff` runs the sign-off run, since its recipe calls make (said in the Makefile).
 - Run rel-8 ran `make layout` and `make signoff` as two commands in one clone, moved between them from 9301fb4 to
-  65beaec (the two sign-off configurations only), and its sign-off run twice (above), then a third time without `--record` (SIGNOFF PASS, 28 groups, record 18
-  of 18); `make signoff` was not run as one command from a clean checkout at 65beaec. `make release` was not run again: its last run, the release
-  check of 75962de, read `func` with the select held.
+  65beaec (the two sign-off configurations only), and its sign-off run twice (above), then a third time without
+  `--record` (SIGNOFF PASS, 28 groups, record 18 of 18); `make signoff` was not run as one command from a clean
+  checkout at 65beaec. `make release` was not run again: its last run, the release check of 75962de, read `func`
+  with the select held.
 - Release 1.1's clean build ran as one clone in two starts: the clone of 7a41af4 built release 1.0's layout and was
   stopped as its ECO began, and after `git pull` to 9c8b01e (ECO scripts, sign-off configuration, `mk/eco1.mk`
   and README only) `make eco1-signoff` found the layout up to date and ran the ECO and the sign-off.
